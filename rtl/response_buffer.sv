@@ -1,0 +1,68 @@
+// Response FIFO of a read port, with a credit count of the reads still to come.
+module response_buffer #(
+  parameter int WIDTH = 120,
+  parameter int DEPTH = 6
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic             reserve,       // a read was accepted
+  input  logic             push,          // its data arrives
+  input  logic [WIDTH-1:0] push_data,
+  output logic             space,         // another read may be accepted
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]      entry [DEPTH];
+  logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   read_ptr;
+  logic [COUNT_BITS-1:0] stored;
+  logic [COUNT_BITS-1:0] outstanding;
+  logic                  pop;
+
+  assign pop = out_valid && out_ready;
+  assign out_valid = stored != '0;
+  assign out_data = entry[read_ptr];
+  assign space = outstanding != COUNT_BITS'(DEPTH);
+
+  // ENTRY STORAGE
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_ptr == PTR_BITS'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= push_data;
+    end
+  end
+
+  // POINTERS AND COUNTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      stored <= '0;
+      outstanding <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      stored <= stored + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      outstanding <= outstanding + COUNT_BITS'(reserve) - COUNT_BITS'(pop);
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// Simulation model of fakeram7_64x256 with plain writes; read data is unknown after a cycle without a read.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]  addr_in,
+  input  logic        we_in,
+  input  logic [255:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [255:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
