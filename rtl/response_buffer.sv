@@ -18,7 +18,7 @@ module response_buffer #(
   localparam int PTR_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]      entry [DEPTH];
+  logic [WIDTH-1:0]      entry_data [DEPTH];
   logic [PTR_BITS-1:0]   write_ptr;
   logic [PTR_BITS-1:0]   read_ptr;
   logic [COUNT_BITS-1:0] stored;
@@ -27,12 +27,13 @@ module response_buffer #(
 
   assign pop = out_valid && out_ready;
   assign out_valid = stored != '0;
-  assign out_data = entry[read_ptr];
+  assign out_data = entry_data[read_ptr];
   assign space = outstanding != COUNT_BITS'(DEPTH);
 
   // ENTRY STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -42,8 +43,10 @@ module response_buffer #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= push_data;
+      data <= push_data;
     end
+
+    assign entry_data[i] = data;
   end
 
   // POINTERS AND COUNTS
