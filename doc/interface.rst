@@ -293,7 +293,8 @@ The top counts the superblock rows that each column has done (its ``seq_row_done
 waiting column gets ``seq_go`` once its count is at most that of each enabled neighbour. So no
 column's context port accepts a request of superblock row r+1 before every enabled neighbour has
 finished row r. A disabled column is not counted. A neighbour that is enabled later is compared
-from then on.
+from then on. A count stops at 255 rather than wrapping, which is more than the superblock rows of a
+frame.
 
 Seam buffers
 ~~~~~~~~~~~~
@@ -314,7 +315,9 @@ order per SRAM is:
   written to the SRAM;
 * the two conditions are exclusive, so one side can always go on.
 
-A read sees every write of the row. A seam read is served ahead of a seam write in the same cycle.
+A read sees every write of the row. A seam write is taken and written to the SRAM in the cycle it is
+offered. A seam read is served ahead of a seam write in the same cycle, and the write then waits in a
+one-word holding register, which the row order above never needs.
 ``seam_*_rd_open`` is low for at least one cycle after each read with ``rd_last``.
 
 Missing and disabled neighbours. Column 0 has no west neighbour and column 3 no east neighbour, and
