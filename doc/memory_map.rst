@@ -41,14 +41,14 @@ Row         Content               Bank address         Macros (instance under ``
 1           luma row b-1          ``64 + w div 2``     group 0, O: ``u_ram_o0_lo``, ``u_ram_o0_hi``
 2           luma row b            ``128 + w div 2``
 3           luma row b+1          ``192 + w div 2``
-4           chroma row b-2        ``0 + w div 2``      group 1, E: ``u_ram_e1_lo``, ``u_ram_e1_hi``
-5           chroma row b-1        ``64 + w div 2``     group 1, O: ``u_ram_o1_lo``, ``u_ram_o1_hi``
+4           chroma row b-2        ``0 + w div 2``      group 1, E: ``g_group1.u_ram_e1_lo``, ``..._hi``
+5           chroma row b-1        ``64 + w div 2``     group 1, O: ``g_group1.u_ram_o1_lo``, ``..._hi``
 6           chroma row b          ``128 + w div 2``
 7           chroma row b+1        ``192 + w div 2``
 =========== ===================== ==================== ==============================================
 
 Here b is the first row below the next loop-restoration stripe boundary, in the plane's own rows.
-Group g is the plan's ``lr_e{g}_lo``, ``lr_e{g}_hi``, ``lr_o{g}_lo`` and ``lr_o{g}_hi``.
+Group 1 sits in the generate block ``g_group1`` of the stripe buffer. Group g is the plan's ``lr_e{g}_lo``, ``lr_e{g}_hi``, ``lr_o{g}_lo`` and ``lr_o{g}_hi``.
 
 The row write port names these rows 0 to 3 (CDEF) and 4 to 11 (stripe rows 0 to 7). The
 restoration read port names the stripe rows 0 to 7.

@@ -110,9 +110,18 @@ module context_bank (
   end
 
   // WRITE-BACK ORDER
+  // The checks start once a reset has been seen, since the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A merge must never reload the register while it still holds a word that the SRAM has not taken.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(merge_valid && writeback_valid && !writeback_now));
     end
   end
