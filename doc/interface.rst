@@ -67,7 +67,8 @@ Acceptance. ``ctx_req_ready`` is low:
 * while five reads are accepted and their responses not yet taken (the response buffer holds five).
 
 Sequencing. In the cycle after a request with ``ctx_req_sbrow_end`` is accepted, ``seq_row_done`` is
-high for exactly one cycle. The port then waits for a one-cycle ``seq_go`` pulse, and
+high for exactly one cycle. The sequencer answers within eight cycles once the rule of the
+sequencer section allows the column to go on. The port then waits for a one-cycle ``seq_go`` pulse, and
 ``ctx_req_ready`` can be high again in the cycle after it. A ``seq_go`` that comes while the port is
 not waiting is ignored. ``seq_frame_start`` ends the wait.
 
@@ -118,9 +119,16 @@ long either waits inside the partition. ``rw_last`` makes every partly filled en
 pixel buffer leave for the SRAM, so that samples that the entry does not hold keep their stored
 value. Reads see the same data whether or not an entry has left.
 
-A seam beat (row 12 or 13) is passed to the top in order with the pixel beats. The port stalls
-(``rw_ready`` low) while a seam write waits for ``seam_*_wr_ready``, so a held seam write holds
-every later beat.
+A seam beat (row 12 or 13) is passed to the top in order with the pixel beats. A seam write waits
+in the partition's seam write register for ``seam_*_wr_ready``, and a second seam beat to the same
+side waits behind it in the input stage, which holds every later beat.
+
+Usage rule. A restoration row read waits for the row write beats accepted before it, and the seam
+reads behind it wait too. So if a column offered the seam writes of superblock row r+1 while its own
+restoration seam reads of row r were still to come, two neighbouring columns could each hold the
+other's seam reads behind their held seam writes and never finish. Each column therefore ends its
+restoration seam reads of a superblock row, on both sides, before it offers the seam writes of the
+next superblock row.
 
 Throughput. With beats offered every cycle and no read, one beat is accepted every cycle.
 
@@ -163,7 +171,9 @@ inside the partition. It opens again after ``seam_*_rd_open`` has been seen low 
 seam read of row r+1 therefore never reaches the top before the top has seen the end of row r.
 
 Latency. A row read or a seam read accepted in cycle 0 on an open side, with no older transfer
-waiting, has its data at the pins in cycle 5. With reads offered every cycle and the response ready
+waiting, has its data at the pins in cycle 5. Older transfers include the row write beats of the
+same column: a row read waits for every beat accepted before it to enter the gather buffer, and a
+beat that needs a gather entry while the buffer drains can take several cycles. With reads offered every cycle and the response ready
 high, one is accepted every cycle while the gather buffer is not full.
 
 Seam ports (to the top)
@@ -243,7 +253,7 @@ Port                        Dir   Meaning
 ``apb_pwrite``              in    write
 ``apb_pwdata[31:0]``        in    write data
 ``apb_prdata[31:0]``        out   read data
-``apb_pready``              out   always high (no wait states)
+``apb_pready``              out   access complete (see below)
 ``apb_pslverr``             out   high in the access phase of an unmapped address
 ``scan_en``                 in    scan shift enable
 ``test_mode``               in    test mode
@@ -273,6 +283,10 @@ In ``ERROR``, bits 3..0 of a column are its ``err_event`` bits, bit 4 a seam acc
 missing or disabled west neighbour, and bit 5 the same towards the east. Errors and row counts are
 kept in the core and cleared by frame start. Writes to read-only registers are ignored. Any other
 offset reads zero and raises ``apb_pslverr``.
+
+An access completes in its first access cycle (no wait state), except while the register file is
+in reset: ``apb_pready`` is then low, and an access whose setup phase fell in reset is taken in its
+first access cycle after the reset and completes one cycle later.
 
 A write to ``CTRL``, ``WIDTHn`` or ``FRAME`` schedules one configuration transfer to the core, which
 carries all four enables, all four widths and, after a write to ``FRAME``, the frame-start flag.
@@ -349,7 +363,11 @@ Reset          Minimum length                What it does alone
 ============== ============================= ==================================================
 
 The lengths cover the two-flop synchronizer and the two pipeline stages of the top's reset, the
-partition's own reset register, and a handshake in any phase. While a reset is asserted, and until
+partition's own reset register, and a handshake in any phase. A core port can still accept in the
+first five ``core_clk`` cycles after ``core_rst_n`` falls, while the reset travels to it, and is
+low from the sixth. After ``core_rst_n`` rises no port is ready for at least five cycles, and then
+only once a configuration transfer has enabled its column. ``STATUS`` bit 1 is defined only for
+transfers caused by register writes. While a reset is asserted, and until
 the configuration arrives after it, no port of the block is ready. An SRAM holds its contents
 through a reset, but the data of a row that was in a gather entry at the reset is lost.
 

@@ -33,7 +33,8 @@ module apb_regfile (
   localparam logic [9:0] INDEX_ROWS = 10'd9;
 
   logic [9:0]  index;
-  logic        setup;
+  logic        capture;
+  logic        ready_q;
   logic        write;
   logic        write_ctrl;
   logic        write_frame;
@@ -62,8 +63,10 @@ module apb_regfile (
 
   // ACCESS DECODE
   assign index = paddr[11:2];
-  assign setup = psel && !penable;
-  assign write = psel && penable && pwrite;
+  // An access is taken in its setup phase. One whose setup phase fell in reset is taken in its
+  // first access cycle instead and completes a cycle later.
+  assign capture = psel && !(penable && ready_q);
+  assign write = psel && penable && pwrite && ready_q;
   assign write_ctrl = write && index == INDEX_CTRL;
   assign write_frame = write && index == INDEX_FRAME;
   assign write_config = write_ctrl || write_frame || (write_width != '0);
@@ -105,20 +108,22 @@ module apb_regfile (
     endcase
   end
 
-  // The read data and the error are registered in the setup phase and shown in the access phase.
+  // The read data and the error are registered when the access is taken and shown when it completes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prdata <= '0;
       pslverr <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      pslverr <= setup && !mapped;
-      if (setup) begin
+      pslverr <= capture && !mapped;
+      ready_q <= capture;
+      if (capture) begin
         prdata <= pwrite ? '0 : read_value;
       end
     end
   end
 
-  assign pready = 1'b1;
+  assign pready = ready_q;
 
   // CONFIGURATION REGISTERS
   always_ff @(posedge clk) begin

@@ -1,0 +1,90 @@
+{
+  "top": "tile_column",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/response_buffer.sv",
+    "rtl/context_bank.sv",
+    "rtl/left_context_store.sv",
+    "rtl/ctx_port.sv",
+    "rtl/write_gather.sv",
+    "rtl/sample_position.sv",
+    "rtl/row_write_path.sv",
+    "rtl/pixel_buffer.sv",
+    "rtl/read_path.sv",
+    "rtl/seam_port.sv",
+    "rtl/tile_column.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pinnacle_ctx_tb",
+    "instance": "dut.u_col0",
+    "files": [
+      "rtl/sync_cell.sv",
+      "rtl/sram_128x64.sv",
+      "rtl/reset_sync.sv",
+      "rtl/handshake_source.sv",
+      "rtl/handshake_dest.sv",
+      "rtl/apb_regfile.sv",
+      "rtl/core_config.sv",
+      "rtl/row_sequencer.sv",
+      "rtl/seam_buffer.sv",
+      "rtl/pinnacle_ctx.sv",
+      "tb/models/fakeram7_128x64.sv",
+      "tb/pinnacle_ctx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/cases.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=ctx +seed=2",
+      "+test=order +seed=3",
+      "+test=pixel +seed=4",
+      "+test=seam +seed=5",
+      "+test=seq +seed=6",
+      "+test=errors +seed=7",
+      "+test=reset_core +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_apb +seed=9",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=cases",
+      "+test=workload +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile_column/config.mk",
+    "sdc": [
+      "constraints/tile_column_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

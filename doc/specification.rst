@@ -1,0 +1,301 @@
+Pinnacle-CTX specification
+==========================
+
+Pinnacle-CTX is the superblock context and loop-filter line-buffer store of a 6K AV1 decoder. It
+serves four tile-column pipelines, each up to 1,536 luma samples wide at 10-bit 4:2:0. Each pipeline
+owns one hardened partition, ``tile_column``, placed four times in the top level ``pinnacle_ctx``
+(instances ``u_col0`` to ``u_col3`` from west to east). The top adds the APB register file, the seam
+buffers of the three tile-column boundaries and the row sequencer. The block is built in ASAP7 at
+1.0 GHz (SS, 0.63 V, 100 C) on the memory release that withdraws the 256x128 single-port SRAM.
+
+The ports, registers and ordering rules are in the Pinnacle-CTX interface document, and the
+placement of every logical row in the SRAMs is in the Pinnacle-CTX memory map. This document gives
+the structure, the clocking, the floorplan and the budgets behind them.
+
+Technology change
+-----------------
+
+The original plan sized the pixel row buffers on the 256x128 SRAM. We rebank every such macro onto
+two ``fakeram_256x64`` at the same address, the ``lo`` macro holding bits 63..0 and the ``hi``
+macro bits 127..64, which gives twelve per partition. Both macros of a pair are read in the same
+cycle and land in one 128-bit bank read register, so every port latency stays as it was. The kit
+set-up script builds the run-time platform without any view of the withdrawn shape, and a build
+check fails if a netlist names it or any macro outside the three shapes below.
+
+========================= ===================== ======= ============= ===============
+Macro                     Use                   Count   Size (um)     Area (um2)
+========================= ===================== ======= ============= ===============
+``fakeram_256x64``        pixel buffers         48      16.72 x 42.0  702.2 each
+``fakeram7_64x256``       above-context bank    4       33.25 x 46.8  1,556.1 each
+``fakeram7_128x64``       seam buffers (top)    6       16.72 x 21.6  361.2 each
+========================= ===================== ======= ============= ===============
+
+The kit's ``fakeram_256x64`` model ORs a write into the stored word and the two ``fakeram7`` shapes
+ship no model, so the project has its own plain-write model of each shape, whose read data is unknown
+in a cycle without a read. Each read register therefore loads only in the cycle after its access.
+
+Partition
+---------
+
+========================= ======================================================= =================
+Unit                      Function                                                Storage
+========================= ======================================================= =================
+``ctx_port``              context request register, response buffer, sequencing   flip-flops
+``context_bank``          above context, read-modify-write with forwarding        1 x 64x256
+``left_context_store``    two copies of 32 x 32 bits, swapped per superblock      2,048 flip-flops
+``row_write_path``        input stage, target decode, width check, realigner      flip-flops
+``write_gather`` (x2)     ``GATHER_DEPTH`` entries of 120 bits and a sample mask  flip-flops
+``pixel_buffer`` CDEF     two rows above the superblock row, luma and chroma      4 x 256x64
+``pixel_buffer`` stripe   two rows each side of the next stripe boundary          8 x 256x64
+``read_path`` (x2)        input stage, address, bank read, merge, realign, output flip-flops
+``seam_port``             seam writes and reads between the ports and the top     flip-flops
+``response_buffer``       read response FIFO with a credit count                  flip-flops
+========================= ======================================================= =================
+
+``GATHER_DEPTH`` is a parameter of ``tile_column`` from 2 to 8 and is never overridden at an
+instance. Its value is set from the first synthesis (see the run records).
+
+Context bank
+~~~~~~~~~~~~
+
+The SRAM has no write mask, so every update reads its word first. A request accepted in cycle 0 is
+in the input register in cycle 1, drives the SRAM address in cycle 1 and makes its forwarding match
+in that cycle. In cycle 2 the SRAM data, or the forwarded word, is merged under the update's field
+mask and captured in the write-back register. A read's word is captured in the result register
+instead and reaches the pins in cycle 4. The write-back register writes the SRAM in the first cycle
+in which no request uses it.
+
+No request is accepted in the cycle after an update. This leaves the SRAM idle two cycles after each
+update, which writes the previous write-back before the next merge reloads the register, and it
+puts every later request's forwarding match in a cycle in which the merged word is already in the
+write-back register. Every request therefore sees every update accepted before it. Updates sustain
+one every two cycles and reads one every cycle.
+
+Pixel buffers
+~~~~~~~~~~~~~
+
+Row writes enter a two-entry input stage. The realigner rotates a beat of up to twelve samples into
+word position, so that it can touch two words, and the gather buffer merges it into entries tagged
+by row and word, with a sample mask. A full entry is written to its bank in a cycle in which no read
+uses the bank, one entry per bank. An entry that must leave before it is full (``rw_last``, or a
+beat that finds no free entry) first reads its SRAM word and fills the samples it lacks, so that
+samples it does not hold keep their stored value, and then leaves as a full entry.
+
+A read drives both banks in its issue cycle and takes a copy of the data and masks of the gather
+entries of its two words in the same cycle. The bank read registers take the SRAM data one cycle
+later, the merge and realign stage overlays the copy, and the response buffer takes the result, so a
+read accepted in cycle 0 has its data at the pins in cycle 5. An entry leaves the gather buffer only
+at the edge at which the SRAM takes its write, in a cycle in which that bank has no read, so an entry
+is always either in the copy or in the SRAM.
+
+Order between the row write port and each read port is kept by acceptance counts. A read issues
+only after every beat accepted before it has left the input stage, and a beat enters a pixel
+buffer's gather only after every read of that buffer accepted before or with it has issued. A read
+that issues in the same cycle counts for the beat, which keeps one access a cycle with reads and
+writes offered together. A held read therefore never takes samples from a beat accepted after it,
+which was the failing case of the second review (see the design review).
+
+While the gather buffer has fewer than two free entries, or a fill waits for a bank, the read port
+is held for one cycle in two, which gives drains and fills their SRAM cycles without stopping reads.
+
+Samples at or beyond the width limit are out of range: a luma row ends at ``cfg_tile_width`` and a
+chroma row at ``cfg_tile_width`` rounded up to even, since an odd luma width still has
+``(width + 1) / 2`` Cb and Cr samples. Both limits are capped at 1,536. A write drops its
+out-of-range samples and raises an error event, a read returns zero for them, and no bank is read for
+a word past the last word of the row, so that no address wraps into another row.
+
+Top
+---
+
+========================= ======================================================= =================
+Unit                      Function                                                Storage
+========================= ======================================================= =================
+``apb_regfile``           APB slave, configuration and status registers           flip-flops
+``handshake_source``,     four-phase crossings of configuration and status        flip-flops
+``handshake_dest``
+``core_config``           core copies of the configuration, frame start, errors   flip-flops
+``seam_buffer`` (x3)      one boundary, row-level flow control                    2 x 128x64
+``row_sequencer``         superblock-row counts and ``seq_go``                    flip-flops
+``reset_sync`` (x2)       reset synchronizer and distribution                     flip-flops
+========================= ======================================================= =================
+
+Each seam SRAM holds one superblock row of one side of a boundary. Its flow control is one flag: a
+writer's words are taken while the row is not full, the writer's ``rw_last`` word makes it full when
+it is written, and the reader's ``lr_req_last`` read empties it. So the writer's row r+1 waits for
+the reader's end of row r, the reader's row r waits for the writer's end of row r, and exactly one
+side can go on at any time. The partition closes its side as soon as its last seam read of a row
+issues, because the top sees that read only two cycles later.
+
+A disabled neighbour counts as missing: its side takes and drops writes and returns zero to reads,
+so that a narrow frame on fewer columns does not hang the enabled ones. Frame start clears the seam
+row state, held seam writes, the left-context copies and the sequencer, so that a frame started after
+an APB reset begins clean.
+
+Clocks and resets
+-----------------
+
+====================== =========== ============ ================================================
+Clock                  ``func``    ``shift``    Reaches
+====================== =========== ============ ================================================
+``core_clk``           1.0 ns      10 ns        every partition, seam buffers, sequencer, core
+                                                configuration
+``apb_pclk``           5.0 ns      10 ns        the APB register file and its crossing halves
+====================== =========== ============ ================================================
+
+``core_clk`` enters on the west edge, runs along the top's band and reaches each partition's clock
+pin at the middle of its north edge. The top's tree is balanced against the insertion delay that
+each partition's timing view gives. SRAM clock pins hang on the register tree. ``apb_pclk`` clocks
+only the APB register file and the APB halves of the crossings, at the west end of the band.
+
+Configuration crosses to the core, and status back, by a four-phase request and acknowledge
+handshake. The request and the acknowledge each pass a two-flop ``sync_cell``, and the data are
+held in a register without reset for the whole transfer, so a reset of the sending side cannot
+change them while the other side captures. The crossing paths are bounded to one core period
+(``set_max_delay -ignore_clock_latency`` of 1.0 ns with the hold check removed), which is less than
+the two destination cycles that the handshake gives the held data.
+
+Each top reset is synchronized once in its own domain. The core reset is then pipelined by two
+stages to every partition, which registers it once more, so all four leave reset in one cycle. The
+minimum reset length is 8 cycles of the reset's own clock. That covers a cycle lost in the
+synchronizer, the two pipeline stages, the partition's reset register, and a handshake caught in
+any phase (its request, acknowledge and state flops clear in one cycle of reset). In ``test_mode``
+the synchronizers are bypassed.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (ASAP7 ``SDFHx1``). Each partition has eight chains of about
+1,100 flops and the top two, one for each clock domain, so no chain changes clock and no lockup
+latch is needed. No chain ends on a synchronizer's first stage. Clock gates (``ICGx1`` behind
+``clock_gate``) enable the left-context fields, the gather entries, the request data registers and
+the response buffer entries, and ``scan_en`` opens every gate.
+
+Floorplan
+---------
+
+The top is a 3:1 rectangle with the partitions in a row on the south edge.
+
+* A 5 um strip along the south edge holds the top's port buffers. Each column's pins sit straight
+  below its partition's pins, in pipeline order from west to east: context, row write, CDEF read,
+  restoration read.
+* Plain channels of 12 um separate the partitions and hold only wires, buffers and the grid.
+* A band about 30 um high above the partitions holds the top's logic. Each seam pair sits above its
+  channel, ``seam{b}_w`` pins east and ``seam{b}_e`` pins west, facing the seam logic above the
+  channel. The APB register file, the synchronizers and the clock root are at the band's west end
+  and the sequencer near the middle.
+* APB, clocks, resets, ``test_mode`` and ``scan_en`` enter on the west edge within the band. Each
+  partition's scan pins are on its north edge.
+* The process monitor's keep-out at the north-east corner, a sixth of the width by a third of the
+  height, admits no cell, macro or wire of this block and no grid shape. The east sixth below it
+  holds decap and fill only.
+
+Inside a partition, from west to east: the context SRAM (mirrored, pins east) above the context port
+with the left-context store beside it, CDEF bank E (pins east) and bank O (pins west) facing one
+channel above the CDEF port, and stripe bank E (pins east) and bank O (pins west, on the east edge)
+facing one channel above the restoration port. The ``lo`` macro of each pair is below its ``hi``,
+with the bank read register at their joint. A south strip of about 25 um holds the port registers
+and response buffers under the port pins. Every macro is R0 or MY, so its pins stay on M4 along a
+vertical edge.
+
+Sizes
+~~~~~
+
+========================================= ============= =============================================
+Quantity                                  Value         Derivation
+========================================= ============= =============================================
+Macro area, partition                     9,983 um2     12 x 702.2 + 1,556.1
+Cell area, partition (plan)               5,200 um2     from the first synthesis, after scan and repair
+Core area, partition                      28,700 um2    (9,983 + 5,200) / 0.53
+Core outline, partition                   140 x 205 um  0.67 wide for each unit of height (below)
+Partition row width                       596 um        4 x 140 + 3 x 12
+Die height                                about 242 um  5 strip + 205 partition + 30 band + margins
+Die width                                 about 727 um  3 x height; the partition row fits in 5/6 of it
+Keep-out                                  121 x 81 um   width / 6 by height / 3
+Seam macro area, top                      2,167 um2     6 x 361.2
+========================================= ============= =============================================
+
+The east sixth of the die is taken by the keep-out down to a third of the height and holds no
+partition below it, so the four partitions and three channels share five sixths of the width. The
+partition's aspect follows from that and from the 53% utilization (standard cells without fill and
+decap, plus macros, over the core, within a point). Cell area grows 8 to 24% from the scan netlist to
+routing, so the core is sized again from the first routed partition, and the top floorplan takes
+every dimension from the partition's LEF.
+
+Power and routing
+~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry only power. The
+partition grid has M1 rails, M2 followpins, M5 vertical and M6 horizontal straps, and M5 and M6
+straps over every SRAM to reach its M4 supply pins. Its supply pins are the M6 straps. The top grid
+adds M7, M8 and M9 straps over the die, outside the keep-out, and joins the partitions at M6.
+
+The static drop is judged from bumps on M9, one of each rail every 40 um or closer, each modelled as
+points on the M9 straps under its pad, with no bump in the keep-out. Each SRAM counts 3 mW. The 2%
+budget of each rail is shared out as 0.4% inside a partition and 1.6% in the top, since the drops
+of the two levels add.
+
+Budgets
+-------
+
+Timing at SS, in ps of the 1,000 ps period: 30 of setup uncertainty (8 for hold), 5% OCV on cells
+and nets, and 10% on the SRAMs, whose views are typical only (clock to output 218 becomes 240, setup
+50 becomes 55). The critical paths are the SRAM read into the bank read register, the context merge
+into the write-back register, x div 12 with bank arbitration to the SRAM address, and the twelve-
+sample realign with the gather merge.
+
+Port budgets at the top count from the mean clock arrival at the registers, in ``func``: context
+400 ps in and out, row write 450 ps in (``rw_ready`` 450 ps out), CDEF and restoration 500 ps in and
+out, APB 2.0 ns, and 500 ps for every other port. In ``shift`` every port has 3.0 ns. A partition
+budget adds the top's port buffer at the limit's load (about 30 ps in and 40 ps out from the SS
+Liberty) and 20 ps for the clock skew between the top and the partition:
+
+===================================== =========== =========== ================================
+Partition port group                  Input (ps)  Output (ps) From
+===================================== =========== =========== ================================
+context                               450         460         400 + buffer + 20
+row write (``rw_ready`` out)          500         510         450 + buffer + 20
+CDEF and restoration                  550         560         500 + buffer + 20
+seam, from and to the top's SRAMs     see below   see below   top SRAM timing
+control and configuration             500         500         top registers
+===================================== =========== =========== ================================
+
+A seam read leaves a partition register, crosses the top's mux and reaches the SRAM's address pins
+within one cycle, and the SRAM data returns to a partition register within the next. With 240 ps of
+SRAM clock to output and 55 ps of setup, the partition keeps 500 ps for the request and 400 ps for
+the returning data, and the top the rest.
+
+Latency
+~~~~~~~
+
+================================= ===== ======================================================
+Port, class                       L     Stages
+================================= ===== ======================================================
+restoration, row read             5     input register; address, bank select and issue; SRAM;
+                                        bank read register; merge and realign; response buffer
+restoration, seam read            5     input register; seam request register; seam SRAM;
+                                        seam data register; response buffer
+CDEF read                         5     as the row read
+context read                      4     input register; address and forwarding match; SRAM
+                                        and merge; response buffer
+================================= ===== ======================================================
+
+A request accepted in cycle 0 has its data on the output pins in cycle L, with the response ready
+held high and nothing older waiting. The read register of each bank takes its 128 bits from two
+macros, and nothing can be added to these paths without breaking the bound.
+
+Vt
+~~
+
+LVT for flops and clock buffers, SLVT at most 35% of cells.
+
+Sign-off
+--------
+
+Each level has its own sign-off configuration, which includes the locked limits of its name. The
+partition is signed off first, and the top then takes its GDS, LEF and Liberty. Short scripts of the
+project cover what the sign-off command does not measure: utilization, keep-out, channel widths, pin
+sides and order, macro orientation, the scan chains by simulation, a four-state reset simulation,
+flat timing across both levels, the SLVT share, and the check that no netlist names the withdrawn
+shape.
+
+The RTL is not frozen yet.

@@ -1,0 +1,63 @@
+include = "signoff/pinnacle_ctx.limits.toml"
+design = "designs/pinnacle_ctx.json"
+patience = 3
+
+[files]
+synth = "build/pinnacle_ctx/results/1_synth.v"
+odb = "build/pinnacle_ctx/results/6_final.odb"
+gds = "build/pinnacle_ctx/results/6_final.gds"
+
+[[macro]]
+name = "tile_column"
+lef = "build/tile_column/abstract/tile_column.lef"
+gds = "build/tile_column/results/6_final.gds"
+lib = { slow = "build/tile_column/abstract/tile_column_slow.lib", typical = "build/tile_column/abstract/tile_column_typical.lib", fast = "build/tile_column/abstract/tile_column_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pinnacle_ctx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pinnacle_ctx_shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each asynchronous reset is synchronized once in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan drives the resets straight from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_config_source.request", "u_config.u_config_dest.request_seen", "u_config.u_status_source.request", "u_regs.u_status_dest.request_seen", "u_config.core_alive"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, and the core-alive level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config_source.held_data", "u_config.u_status_source.held_data"]
+reason = "held data, captured only after the synchronized request has risen"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
