@@ -81,7 +81,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x256",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "tile_column"
   ],
   "platform": "asap7",
   "flow": {
