@@ -26,14 +26,14 @@ module pixel_buffer #(
   // MACRO PORTS
   // Index [g][s] is group g, side s (0 even, 1 odd). The gather buffer only asks for a macro pair
   // that the read of the same cycle leaves free.
-  logic [1:0][1:0]      macro_enable;
-  logic [1:0][1:0]      macro_write;
-  logic [1:0][1:0]      macro_read;
-  logic [1:0][1:0][7:0] macro_addr;
-  logic [1:0][1:0]      read_claim;
-  logic [1:0][1:0]      fill_hit;
-  logic [63:0]          lo_data [2][2];
-  logic [63:0]          hi_data [2][2];
+  logic        macro_enable [2][2];
+  logic        macro_write [2][2];
+  logic        macro_read [2][2];
+  logic [7:0]  macro_addr [2][2];
+  logic        read_claim [2][2];
+  logic        fill_hit [2][2];
+  logic [63:0] lo_data [2][2];
+  logic [63:0] hi_data [2][2];
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin

@@ -105,14 +105,16 @@ module row_write_path (
   // Room to the width limit, index 0 luma and 1 chroma, clamped to one word. It is built from
   // two compares and a 4-bit difference instead of a full subtraction, because these inputs
   // arrive half a cycle late.
-  logic [1:0][10:0] limit;
-  logic [1:0][11:0] window;
+  logic [10:0]      limit [2];
+  logic [11:0]      window [2];
   logic [1:0]       past;     // x at or past the limit
   logic [1:0]       roomy;    // a whole word fits before the limit
   logic [1:0][3:0]  near;     // limit - x when under one word
 
-  assign limit = {chroma_limit, luma_limit};
-  assign window = {chroma_window, luma_window};
+  assign limit[0] = luma_limit;
+  assign limit[1] = chroma_limit;
+  assign window[0] = luma_window;
+  assign window[1] = chroma_window;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin

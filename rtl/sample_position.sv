@@ -6,10 +6,10 @@ module sample_position (
   output logic [6:0]  pair      // x div 24, the bank address of the word within its row
 );
 
-  // Both results come from x div 24 and x mod 24. The quotient of x div 8 by 3 is a table,
-  // which maps to fewer logic levels than a multiplication by the reciprocal. The remainder is
-  // found from the base-4 digit sum of x div 8, since 4 is 1 modulo 3, so the word parity and
-  // the offset do not wait for the quotient.
+  // Both results come from x div 24 and x mod 24. The quotient of x div 8 by 3 is a constant
+  // table, which maps to a mux tree of fewer logic levels than a multiplication by the
+  // reciprocal. The remainder is found from the base-4 digit sum of x div 8, since 4 is 1 modulo
+  // 3, so the word parity and the offset do not wait for the quotient.
   logic [7:0] eighth;
   logic [3:0] digit_sum;
   logic [1:0] third_rest;
@@ -18,14 +18,13 @@ module sample_position (
 
   assign eighth = x[10:3];
 
-  always_comb begin
-    pair = '0;
-    for (int v = 0; v < 256; v++) begin
-      if (eighth == 8'(v)) begin
-        pair = 7'(v / 3);
-      end
-    end
+  logic [6:0] third [256];
+
+  for (genvar v = 0; v < 256; v++) begin : g_third
+    assign third[v] = 7'(v / 3);
   end
+
+  assign pair = third[eighth];
 
   assign digit_sum = 4'(eighth[1:0]) + 4'(eighth[3:2]) + 4'(eighth[5:4]) + 4'(eighth[7:6]);
 

@@ -63,14 +63,12 @@ module write_gather #(
   logic [DEPTH-1:0] group;
   logic [DEPTH-1:0][7:0] bank_addr;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      full[i] = valid[i] && entry_mask[i] == 12'hfff;
-      busy[i] = fill_sent[i] || fill_due[i];
-      side[i] = entry_word[i][0];
-      group[i] = GROUPS == 2 ? entry_row[i][ROW_BITS-1] : 1'b0;
-      bank_addr[i] = {entry_row[i][1:0], entry_word[i][6:1]};
-    end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_status
+    assign full[i] = valid[i] && entry_mask[i] == 12'hfff;
+    assign busy[i] = fill_sent[i] || fill_due[i];
+    assign side[i] = entry_word[i][0];
+    assign group[i] = GROUPS == 2 ? entry_row[i][ROW_BITS-1] : 1'b0;
+    assign bank_addr[i] = {entry_row[i][1:0], entry_word[i][6:1]};
   end
 
   // TAG MATCH
@@ -87,9 +85,9 @@ module write_gather #(
   // FILL SELECT
   // Reads have the banks first. A fill also needs the side's read register two cycles on, so it
   // waits for a cycle with no read on either group.
-  logic [DEPTH-1:0]      fill_candidate;
-  logic [1:0][DEPTH-1:0] fill_pick;
-  logic [DEPTH-1:0]      fill_issue;
+  logic [DEPTH-1:0] fill_candidate;
+  logic [DEPTH-1:0] fill_pick [2];
+  logic [DEPTH-1:0] fill_issue;
 
   assign fill_candidate = valid & want_fill & ~full & ~busy;
 
@@ -114,22 +112,23 @@ module write_gather #(
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      fill_issue[i] = fill_pick[side[i]][i] && fill_enable[side[i]];
-    end
+  // The side is chosen by a mux, not an index, because an empty entry holds an unknown word
+  // in four-state simulation and an index by it would make the result unknown.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_fill_issue
+    assign fill_issue[i] = side[i] ? fill_pick[1][i] && fill_enable[1]
+                                   : fill_pick[0][i] && fill_enable[0];
   end
 
   // DRAIN SELECT
   // One full entry per side and cycle, from either group with group 0 first, on a macro pair
   // that neither the read nor the fill of this cycle uses. The candidate of each side and group
   // is picked from registers, so that the read of the cycle only enables it.
-  logic [1:0][1:0][DEPTH-1:0] drain_pick;
-  logic [1:0][1:0][7:0]       pick_addr;
-  logic [1:0][1:0]            pick_valid;
-  logic [1:0][1:0]            macro_free;
-  logic [1:0]                 drain_upper;
-  logic [DEPTH-1:0]           drained;
+  logic [DEPTH-1:0] drain_pick [2][2];
+  logic [7:0]       pick_addr [2][2];
+  logic             pick_valid [2][2];
+  logic             macro_free [2][2];
+  logic [1:0]       drain_upper;
+  logic [DEPTH-1:0] drained;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -159,11 +158,13 @@ module write_gather #(
     end
   end
 
+  for (genvar i = 0; i < DEPTH; i++) begin : g_drained
+    assign drained[i] = side[i] ? drain_enable[1] && drain_pick[1][drain_upper[1]][i]
+                                : drain_enable[0] && drain_pick[0][drain_upper[0]][i];
+  end
+
   always_comb begin
     drain_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      drained[i] = drain_enable[side[i]] && drain_pick[side[i]][drain_upper[side[i]]][i];
-    end
     for (int s = 0; s < 2; s++) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (drain_pick[s][drain_upper[s]][i]) begin
@@ -245,20 +246,16 @@ module write_gather #(
   assign filling = (valid & (want_fill | busy)) != '0;
   assign flush = take && write_last;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      stale[i] = partial[i] && idle[i] == 2'd3;
-      oldest[i] = partial[i];
-      oldest_stale[i] = stale[i];
-      for (int j = 0; j < DEPTH; j++) begin
-        if (j != i && partial[j] && older[j][i]) begin
-          oldest[i] = 1'b0;
-        end
-        if (j != i && stale[j] && older[j][i]) begin
-          oldest_stale[i] = 1'b0;
-        end
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_age
+    logic [DEPTH-1:0] earlier;  // entries taken before entry i
+
+    for (genvar j = 0; j < DEPTH; j++) begin : g_other
+      assign earlier[j] = j != i && older[j][i];
     end
+
+    assign stale[i] = partial[i] && idle[i] == 2'd3;
+    assign oldest[i] = partial[i] && (partial & earlier) == '0;
+    assign oldest_stale[i] = stale[i] && (stale & earlier) == '0;
   end
 
   always_comb begin
@@ -274,9 +271,22 @@ module write_gather #(
   end
 
   // ENTRY CONTROL
-  logic [DEPTH-1:0] valid_next;
+  logic [DEPTH-1:0]            valid_next;
+  logic [DEPTH-1:0][DEPTH-1:0] older_next;
 
   assign valid_next = allocated | (valid & ~(drained & ~written));
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_order
+    for (genvar j = 0; j < DEPTH; j++) begin : g_pair
+      if (i == j) begin : g_self
+        assign older_next[i][j] = older[i][j];
+      end else begin : g_other
+        assign older_next[i][j] = allocated[j] ? (valid[i] && !allocated[i]) || (alloc0[i] && alloc1[j])
+                                : allocated[i] ? 1'b0
+                                : older[i][j];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,17 +310,7 @@ module write_gather #(
                                  | (force_leave ? victim : '0));
       fill_sent <= fill_issue;
       fill_due <= fill_sent;
-      for (int i = 0; i < DEPTH; i++) begin
-        for (int j = 0; j < DEPTH; j++) begin
-          if (i != j) begin
-            if (allocated[j]) begin
-              older[i][j] <= (valid[i] && !allocated[i]) || (alloc0[i] && alloc1[j]);
-            end else if (allocated[i]) begin
-              older[i][j] <= 1'b0;
-            end
-          end
-        end
-      end
+      older <= older_next;
     end
   end
 
@@ -392,14 +392,12 @@ module write_gather #(
   logic [DEPTH-1:0]       look1;
   logic [DEPTH-1:0][11:0] distance;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      distance[i] = {1'b0, lookup_x} - {1'b0, entry_start[i]};
-      look0[i] = valid[i] && entry_row[i] == lookup_row
-                 && distance[i][11:4] == 8'h00 && distance[i][3:0] < 4'd12;
-      look1[i] = valid[i] && entry_row[i] == lookup_row
-                 && distance[i][11:4] == 8'hff && distance[i][3:2] != 2'b00;
-    end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_look
+    assign distance[i] = {1'b0, lookup_x} - {1'b0, entry_start[i]};
+    assign look0[i] = valid[i] && entry_row[i] == lookup_row
+                      && distance[i][11:4] == 8'h00 && distance[i][3:0] < 4'd12;
+    assign look1[i] = valid[i] && entry_row[i] == lookup_row
+                      && distance[i][11:4] == 8'hff && distance[i][3:2] != 2'b00;
   end
 
   always_comb begin
