@@ -4,10 +4,14 @@ module row_write_path (
   input  logic         rst_n,
   input  logic         test_enable,
   input  logic         enable,
-  input  logic [10:0]  luma_limit,
-  input  logic [10:0]  chroma_limit,
-  input  logic [11:0]  luma_window,    // limit - 12, signed
-  input  logic [11:0]  chroma_window,
+  input  logic [10:0]  luma_start,         // first position of the word that holds the limit
+  input  logic [10:0]  luma_start_before,  // one word lower, zero at word 0
+  input  logic [10:0]  luma_start_after,   // one word higher
+  input  logic [3:0]   luma_offset,        // limit mod 12
+  input  logic [10:0]  chroma_start,
+  input  logic [10:0]  chroma_start_before,
+  input  logic [10:0]  chroma_start_after,
+  input  logic [3:0]   chroma_offset,
 
   input  logic         rw_valid,
   output logic         rw_ready,
@@ -55,21 +59,14 @@ module row_write_path (
   output logic         error_code
 );
 
-  // Beat fields kept in the skid. The word index and offset are decoded at the pins because the
-  // write stage has no room left for the division after its tag compare and merge. The room
-  // to the width limit is kept for both planes, clamped to one word, and the write stage takes
-  // the plane's room and the lower of room and count, so that the row decode and the count
-  // compare stay off the subtraction at the pins.
+  // Beat fields kept in the skid. The pins take half the cycle, so the position is kept as it
+  // came, and the word split and the width check both run in the write stage.
   typedef struct packed {
     logic [119:0] data;
     logic [2:0]   row;      // CDEF row in bits 1..0, stripe row in bits 2..0
     logic         chroma;
-    logic [6:0]   word;     // first word, x div 12
-    logic [3:0]   offset;   // x mod 12
+    logic [10:0]  x;        // first position, or the seam word in bits 6..0
     logic [3:0]   count;
-    logic [3:0]   luma_room;
-    logic [3:0]   chroma_room;
-    logic [6:0]   seam_word;
     logic         last;
     logic [3:0]   stamp;    // reads of the target buffer accepted up to this beat
   } beat_t;
@@ -82,62 +79,19 @@ module row_write_path (
   } target_t;
 
   // INPUT DECODE
-  logic         accept;
-  logic         pixel_code;
-  logic         cdef_code;
-  logic         bad_count;
-  logic         drop;
-  logic         chroma;
-  logic [1:0]       short;
-  logic [1:0][3:0]  in_room;
-  logic [7:0]   in_word;
-  logic [3:0]   in_offset;
-  beat_t        in_beat;
-  target_t      in_target;
+  logic    accept;
+  logic    pixel_code;
+  logic    cdef_code;
+  logic    bad_count;
+  logic    drop;
+  beat_t   in_beat;
+  target_t in_target;
 
   assign accept = rw_valid && rw_ready;
   assign pixel_code = rw_row < 4'd12;
   assign cdef_code = rw_row < 4'd4;
   assign bad_count = rw_count > 4'd12;
   assign drop = rw_row[3:1] == 3'b111 || (pixel_code && bad_count);
-  assign chroma = rw_row[3:1] == 3'b001 || rw_row[3:2] == 2'b10;
-
-  // Room to the width limit, index 0 luma and 1 chroma, clamped to one word. It is built from
-  // two compares and a 4-bit difference instead of a full subtraction, because these inputs
-  // arrive half a cycle late.
-  logic [10:0]      limit [2];
-  logic [11:0]      window [2];
-  logic [1:0]       past;     // x at or past the limit
-  logic [1:0]       roomy;    // a whole word fits before the limit
-  logic [1:0][3:0]  near;     // limit - x when under one word
-
-  assign limit[0] = luma_limit;
-  assign limit[1] = chroma_limit;
-  assign window[0] = luma_window;
-  assign window[1] = chroma_window;
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      past[p] = rw_x >= limit[p];
-      roomy[p] = !window[p][11] && {1'b0, rw_x} <= window[p];
-      near[p] = limit[p][3:0] - rw_x[3:0];
-      short[p] = past[p] || (!roomy[p] && near[p] < rw_count);
-      if (past[p]) begin
-        in_room[p] = 4'd0;
-      end else if (roomy[p]) begin
-        in_room[p] = 4'd12;
-      end else begin
-        in_room[p] = near[p];
-      end
-    end
-  end
-
-  sample_position u_position (
-    .x      (rw_x),
-    .word   (in_word),
-    .offset (in_offset),
-    .pair   ()
-  );
 
   assign in_target.cdef = cdef_code;
   assign in_target.stripe = pixel_code && !cdef_code;
@@ -146,19 +100,14 @@ module row_write_path (
 
   assign in_beat.data = rw_data;
   assign in_beat.row = {rw_row[3], rw_row[1:0]};
-  assign in_beat.word = in_word[6:0];
-  assign in_beat.offset = in_offset;
-  assign in_beat.chroma = chroma;
+  assign in_beat.chroma = rw_row[3:1] == 3'b001 || rw_row[3:2] == 2'b10;
+  assign in_beat.x = rw_x;
   assign in_beat.count = rw_count;
-  assign in_beat.luma_room = in_room[0];
-  assign in_beat.chroma_room = in_room[1];
-  assign in_beat.seam_word = rw_x[6:0];
   assign in_beat.last = rw_last;
   assign in_beat.stamp = cdef_code ? cdef_reads_accepted + 4'(cdef_read_accept)
                                    : lr_reads_accepted + 4'(lr_read_accept);
 
   assign error_code = accept && drop;
-  assign error_width = accept && pixel_code && !bad_count && rw_count != 4'd0 && short[chroma];
 
   // INPUT SKID
   logic    head_valid;
@@ -173,6 +122,7 @@ module row_write_path (
   logic    tail_load;
   logic    head_clk;
   logic    tail_clk;
+  logic    head_fresh;   // head loaded in the last cycle
 
   assign rw_ready = rst_n && enable && !tail_valid;
   assign head_from_input = accept && (!head_valid || (leave && !tail_valid));
@@ -205,6 +155,7 @@ module row_write_path (
     if (!rst_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
+      head_fresh <= 1'b0;
       head_target <= '0;
       tail_target <= '0;
     end else begin
@@ -217,6 +168,7 @@ module row_write_path (
         tail_target <= drop ? '0 : in_target;
       end
       head_valid <= head_from_tail || head_from_input || (head_valid && !leave);
+      head_fresh <= head_from_tail || head_from_input;
       tail_valid <= tail_load || (tail_valid && !leave);
     end
   end
@@ -249,44 +201,102 @@ module row_write_path (
                                 || seam_load_w
                                 || seam_load_e);
 
+  // WORD SPLIT
+  logic [7:0] head_word;
+  logic [3:0] head_offset;
+
+  sample_position u_position (
+    .x      (head.x),
+    .word   (head_word),
+    .offset (head_offset),
+    .pair   ()
+  );
+
+  // WIDTH LIMIT
+  // The beat's position is compared with the word boundaries around the limit instead of its
+  // word index with the limit word, so that the check does not wait for the division. Word 0 of
+  // the beat is below the limit word when x is under its start, and word 1 when x is under the
+  // start of the word before it.
+  logic [10:0] start;
+  logic [10:0] start_before;
+  logic [10:0] start_after;
+  logic [3:0]  limit_offset;
+  logic        under_before;
+  logic        under_start;
+  logic        under_after;
+  logic        below0;
+  logic        below1;
+  logic        at_limit0;
+  logic        at_limit1;
+  logic [11:0] limit_mask;
+  logic [11:0] range0;
+  logic [11:0] range1;
+
+  assign start = head.chroma ? chroma_start : luma_start;
+  assign start_before = head.chroma ? chroma_start_before : luma_start_before;
+  assign start_after = head.chroma ? chroma_start_after : luma_start_after;
+  assign limit_offset = head.chroma ? chroma_offset : luma_offset;
+
+  assign under_before = head.x < start_before;
+  assign under_start = head.x < start;
+  assign under_after = head.x < start_after;
+  assign below0 = under_start;
+  assign below1 = under_before;
+  assign at_limit0 = under_after && !under_start;
+  assign at_limit1 = under_start && !under_before;
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      limit_mask[k] = 4'(k) < limit_offset;
+      range0[k] = below0 || (at_limit0 && limit_mask[k]);
+      range1[k] = below1 || (at_limit1 && limit_mask[k]);
+    end
+  end
+
   // WORD WRITES
-  logic [3:0]   head_room;
-  logic [3:0]   head_count;
   logic [4:0]   head_end;
+  logic [11:0]  span0;
+  logic [11:0]  span1;
+  logic         pixel_beat;
   logic [239:0] rotated;
 
-  assign head_room = head.chroma ? head.chroma_room : head.luma_room;
-  assign head_count = head_room < head.count ? head_room : head.count;
-  assign head_end = 5'(head.offset) + 5'(head_count);
+  assign head_end = 5'(head_offset) + 5'(head.count);
   assign write_row = head.row;
-  assign write_word0 = head.word;
-  assign write_word1 = head.word + 7'd1;
-  assign write_need0 = head_count != 4'd0;
-  assign write_need1 = head_end > 5'd12;
+  assign write_word0 = head_word[6:0];
+  assign write_word1 = head_word[6:0] + 7'd1;
+  assign write_need0 = head.count != 4'd0 && (below0 || (at_limit0 && head_offset < limit_offset));
+  assign write_need1 = head_end > 5'd12 && (below1 || (at_limit1 && limit_offset != 4'd0));
   assign write_last = head.last;
 
   always_comb begin
     for (int k = 0; k < 12; k++) begin
-      write_mask0[k] = 5'(k) >= 5'(head.offset) && 5'(k) < head_end;
-      write_mask1[k] = 5'(k + 12) < head_end;
+      span0[k] = 5'(k) >= 5'(head_offset) && 5'(k) < head_end;
+      span1[k] = 5'(k + 12) < head_end;
     end
   end
+
+  assign write_mask0 = span0 & range0;
+  assign write_mask1 = span1 & range1;
+
+  // One pulse for each beat, in the cycle after it enters the head
+  assign pixel_beat = head_target.cdef || head_target.stripe;
+  assign error_width = head_fresh && pixel_beat && (|(span0 & ~range0) || |(span1 & ~range1));
 
   // Rotation in four steps of 1, 2, 4 and 8 samples, one offset bit each
   logic [239:0] shift1;
   logic [239:0] shift2;
   logic [239:0] shift4;
 
-  assign shift1 = head.offset[0] ? {110'd0, head.data, 10'd0} : {120'd0, head.data};
-  assign shift2 = head.offset[1] ? shift1 << 20 : shift1;
-  assign shift4 = head.offset[2] ? shift2 << 40 : shift2;
-  assign rotated = head.offset[3] ? shift4 << 80 : shift4;
+  assign shift1 = head_offset[0] ? {110'd0, head.data, 10'd0} : {120'd0, head.data};
+  assign shift2 = head_offset[1] ? shift1 << 20 : shift1;
+  assign shift4 = head_offset[2] ? shift2 << 40 : shift2;
+  assign rotated = head_offset[3] ? shift4 << 80 : shift4;
 
   assign write_data0 = rotated[119:0];
   assign write_data1 = rotated[239:120];
 
   // SEAM WRITES
-  assign seam_addr = head.seam_word;
+  assign seam_addr = head.x[6:0];
   assign seam_data = head.data[59:0];
   assign seam_last = head.last;
 

@@ -6,39 +6,43 @@ module sample_position (
   output logic [6:0]  pair      // x div 24, the bank address of the word within its row
 );
 
-  // Both results come from x div 24 and x mod 24. The quotient of x div 8 by 3 is a constant
-  // table, which maps to a mux tree of fewer logic levels than a multiplication by the
-  // reciprocal. The remainder is found from the base-4 digit sum of x div 8, since 4 is 1 modulo
-  // 3, so the word parity and the offset do not wait for the quotient.
+  // Both results come from x div 24 and x mod 24. The quotient and remainder of x div 8 by 3 are
+  // two constant tables of the same eight bits, so the word parity and the offset do not wait
+  // for the quotient. The offset keeps x[1:0] as it is, because 12 is a multiple of 4.
   logic [7:0] eighth;
-  logic [3:0] digit_sum;
   logic [1:0] third_rest;
-  logic [4:0] rest24;
+  logic [2:0] quarter;        // x div 4 mod 6
+  logic [1:0] quarter_rest;   // x div 4 mod 3
   logic       odd;
 
   assign eighth = x[10:3];
 
   logic [6:0] third [256];
+  logic [1:0] rest [256];
 
   for (genvar v = 0; v < 256; v++) begin : g_third
     assign third[v] = 7'(v / 3);
+    assign rest[v] = 2'(v % 3);
   end
 
   assign pair = third[eighth];
+  assign third_rest = rest[eighth];
 
-  assign digit_sum = 4'(eighth[1:0]) + 4'(eighth[3:2]) + 4'(eighth[5:4]) + 4'(eighth[7:6]);
+  assign quarter = {third_rest, x[2]};
 
   always_comb begin
-    case (digit_sum)
-      4'd1, 4'd4, 4'd7, 4'd10: third_rest = 2'd1;
-      4'd2, 4'd5, 4'd8, 4'd11: third_rest = 2'd2;
-      default:                 third_rest = 2'd0;
+    case (quarter)
+      3'b000:  quarter_rest = 2'd0;
+      3'b001:  quarter_rest = 2'd1;
+      3'b010:  quarter_rest = 2'd2;
+      3'b011:  quarter_rest = 2'd0;
+      3'b100:  quarter_rest = 2'd1;
+      default: quarter_rest = 2'd2;
     endcase
   end
 
-  assign rest24 = {third_rest, x[2:0]};
-  assign odd = rest24 >= 5'd12;
-  assign offset = odd ? 4'(rest24 - 5'd12) : rest24[3:0];
+  assign odd = quarter >= 3'd3;
+  assign offset = {quarter_rest, x[1:0]};
   assign word = {pair, odd};
 
 endmodule

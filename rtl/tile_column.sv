@@ -87,8 +87,6 @@ module tile_column #(
   logic [11:0] even_width;
   logic [10:0] luma_limit;
   logic [10:0] chroma_limit;
-  logic [11:0] luma_window;
-  logic [11:0] chroma_window;
 
   always_ff @(posedge core_clk) begin
     rst_n_q <= core_rst_n;
@@ -109,8 +107,48 @@ module tile_column #(
     end
   end
 
-  assign luma_window = {1'b0, luma_limit} - 12'd12;
-  assign chroma_window = {1'b0, chroma_limit} - 12'd12;
+  // WIDTH LIMIT WORDS
+  // The row write stage takes the boundaries of the word that holds each limit from a second
+  // register. A beat reaches that stage one cycle after it is accepted, so no beat sees the
+  // boundaries lag the enable.
+  logic [10:0] plane_limit [2];
+  logic [7:0]  plane_word [2];
+  logic [3:0]  plane_offset [2];
+  logic [10:0] plane_start [2];
+  logic [1:0][3:0]  limit_offset;
+  logic [1:0][10:0] limit_start;
+  logic [1:0][10:0] limit_start_before;
+  logic [1:0][10:0] limit_start_after;
+
+  assign plane_limit[0] = luma_limit;
+  assign plane_limit[1] = chroma_limit;
+
+  for (genvar p = 0; p < 2; p++) begin : g_limit
+    sample_position u_limit_position (
+      .x      (plane_limit[p]),
+      .word   (plane_word[p]),
+      .offset (plane_offset[p]),
+      .pair   ()
+    );
+
+    assign plane_start[p] = plane_limit[p] - 11'(plane_offset[p]);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      limit_offset <= '0;
+      limit_start <= '0;
+      limit_start_before <= '0;
+      limit_start_after <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        limit_offset[p] <= plane_offset[p];
+        limit_start[p] <= plane_start[p];
+        limit_start_before[p] <= plane_word[p] == 8'd0 ? 11'd0 : plane_start[p] - 11'd12;
+        limit_start_after[p] <= plane_start[p] + 11'd12;
+      end
+    end
+  end
 
   assign scan_out = '0;
 
@@ -180,10 +218,14 @@ module tile_column #(
     .rst_n               (rst_n),
     .test_enable         (scan_en),
     .enable              (enable),
-    .luma_limit          (luma_limit),
-    .chroma_limit        (chroma_limit),
-    .luma_window         (luma_window),
-    .chroma_window       (chroma_window),
+    .luma_start          (limit_start[0]),
+    .luma_start_before   (limit_start_before[0]),
+    .luma_start_after    (limit_start_after[0]),
+    .luma_offset         (limit_offset[0]),
+    .chroma_start        (limit_start[1]),
+    .chroma_start_before (limit_start_before[1]),
+    .chroma_start_after  (limit_start_after[1]),
+    .chroma_offset       (limit_offset[1]),
     .rw_valid            (rw_valid),
     .rw_ready            (rw_ready),
     .rw_row              (rw_row),
