@@ -1,0 +1,17 @@
+# OUTLINE
+# Every dimension comes from the partition's LEF: a 5 um south strip, the four partitions in a
+# row with 12 um channels, a 30 um band above them and a 3:1 die.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pinnacle_ctx/outline.tcl
+export CORE_MARGIN = 1.08
+export TOP_SOUTH_STRIP = 5
+export TOP_NORTH_BAND = 30
+export TOP_WEST_MARGIN = 5
+export TOP_CHANNEL = 12
+
+# SCAN AND MACROS
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/pinnacle_ctx/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pinnacle_ctx/pdn.tcl

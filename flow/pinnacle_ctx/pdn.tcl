@@ -1,0 +1,37 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5 and M6 straps for the strip, the channels and the band, then M7, M8 and M9 over
+# the whole die. The keep-out's obstructions stop every layer there, and the M9 straps carry the
+# bumps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default via arrays between M6 and M7 stand 34 nm apart, and the deck wants 45.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+# The default arrays between M8 and M9 break the GDS wire check.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# The top's M7 straps cross each partition and drop onto its M6 supply pins.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells tile_column -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM GRID
+# The seam SRAMs block M1 to M4 only, so the M5 straps drop onto their M4 supply pins.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 -orient {R0 MY} \
+  -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}
