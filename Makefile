@@ -49,7 +49,7 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $(BUILD)/$(1)/results
 $(1)_COMMON := flow/$(1)/config.mk $(KIT)/.ready $(2)
 
-$$($(1)_DIR)/yosys.hash: FORCE
+$$($(1)_DIR)/yosys.hash: $(KIT)/.ready $(2) FORCE
 	@$(STAMP) $$@ $$($(1)_COMMON) flow/$(1)/synth.mk $(RTL) -s "$(DONT_USE_CELLS)"
 
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_DIR)/yosys.hash
@@ -111,8 +111,10 @@ $(TC_VIEWS)/tile_column.lef: $(BUILD)/tile_column/views.hash
 	  VIEW_SOURCE=3_place VIEW_DIR=$(PROJECT)/$(TC_VIEWS) RUN_LOG_NAME_STEM=views_slow)
 	$(call orfs,tile_column,run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl CORNERS=fast \
 	  VIEW_SOURCE=3_place VIEW_DIR=$(PROJECT)/$(TC_VIEWS) RUN_LOG_NAME_STEM=views_fast)
+	$(call orfs,tile_column,run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl CORNERS=typical \
+	  VIEW_SOURCE=3_place VIEW_DIR=$(PROJECT)/$(TC_VIEWS) RUN_LOG_NAME_STEM=views_typical)
 
-$(TC_VIEWS)/tile_column_slow.lib $(TC_VIEWS)/tile_column_fast.lib: $(TC_VIEWS)/tile_column.lef
+$(TC_VIEWS)/tile_column_slow.lib $(TC_VIEWS)/tile_column_fast.lib $(TC_VIEWS)/tile_column_typical.lib: $(TC_VIEWS)/tile_column.lef
 	@test -f $@
 
 views-tile_column: $(TC_VIEWS)/tile_column.lef
@@ -137,7 +139,7 @@ CI := $(BUILD)/ci
 bench:
 	signoff run signoff/pinnacle_ctx.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/bench
 
-function-%:
+function-tile_column function-pinnacle_ctx: function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/$*_function
 
 early-tile_column: place-tile_column

@@ -428,7 +428,9 @@ module read_path #(
       pixels_accepted <= '0;
       pixels_issued <= '0;
     end else begin
-      pixels_accepted <= pixels_accepted + 4'(pixel_accept);
+      if (pixel_accept) begin
+        pixels_accepted <= pixels_accepted + 1'b1;
+      end
       pixels_issued <= pixels_issued + 4'(pixel_issue);
     end
   end

@@ -24,11 +24,15 @@ module response_buffer #(
   logic [COUNT_BITS-1:0] stored;
   logic [COUNT_BITS-1:0] outstanding;
   logic                  pop;
+  logic [COUNT_BITS-1:0] outstanding_kept;
 
   assign pop = out_valid && out_ready;
   assign out_valid = stored != '0;
   assign out_data = entry_data[read_ptr];
   assign space = outstanding != COUNT_BITS'(DEPTH);
+
+  // The port's valid arrives late, so it only selects between two counts made from registers.
+  assign outstanding_kept = outstanding - COUNT_BITS'(pop);
 
   // ENTRY STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -64,7 +68,7 @@ module response_buffer #(
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       stored <= stored + COUNT_BITS'(push) - COUNT_BITS'(pop);
-      outstanding <= outstanding + COUNT_BITS'(reserve) - COUNT_BITS'(pop);
+      outstanding <= reserve ? outstanding_kept + 1'b1 : outstanding_kept;
     end
   end
 

@@ -68,7 +68,8 @@ module row_write_path (
     logic [10:0]  x;        // first position, or the seam word in bits 6..0
     logic [3:0]   count;
     logic         last;
-    logic [3:0]   stamp;    // reads of the target buffer accepted up to this beat
+    logic [3:0]   stamp;    // reads of the target buffer accepted before this beat's cycle
+    logic         stamp_same; // a read of the target buffer accepted in this beat's cycle
   } beat_t;
 
   typedef struct packed {
@@ -104,8 +105,10 @@ module row_write_path (
   assign in_beat.x = rw_x;
   assign in_beat.count = rw_count;
   assign in_beat.last = rw_last;
-  assign in_beat.stamp = cdef_code ? cdef_reads_accepted + 4'(cdef_read_accept)
-                                   : lr_reads_accepted + 4'(lr_read_accept);
+  // The read accepted in the beat's own cycle is added in the head stage, so that the read
+  // port's valid reaches the skid through one mux only.
+  assign in_beat.stamp = cdef_code ? cdef_reads_accepted : lr_reads_accepted;
+  assign in_beat.stamp_same = cdef_code ? cdef_read_accept : lr_read_accept;
 
   assign error_code = accept && drop;
 
@@ -182,8 +185,11 @@ module row_write_path (
   logic       cdef_order;
   logic       lr_order;
 
-  assign cdef_behind = cdef_reads_issued - head.stamp;
-  assign lr_behind = lr_reads_issued - head.stamp;
+  logic [3:0] head_stamp;
+
+  assign head_stamp = head.stamp + 4'(head.stamp_same);
+  assign cdef_behind = cdef_reads_issued - head_stamp;
+  assign lr_behind = lr_reads_issued - head_stamp;
   assign cdef_order = !cdef_behind[3] || (cdef_read_issue && cdef_behind == 4'hf);
   assign lr_order = !lr_behind[3] || (lr_read_issue && lr_behind == 4'hf);
 

@@ -11,7 +11,7 @@ gds = "build/pinnacle_ctx/results/6_final.gds"
 name = "tile_column"
 lef = "build/tile_column/abstract/tile_column.lef"
 gds = "build/tile_column/results/6_final.gds"
-lib = { slow = "build/tile_column/abstract/tile_column_slow.lib", fast = "build/tile_column/abstract/tile_column_fast.lib" }
+lib = { slow = "build/tile_column/abstract/tile_column_slow.lib", typical = "build/tile_column/abstract/tile_column_typical.lib", fast = "build/tile_column/abstract/tile_column_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
