@@ -32,7 +32,7 @@ kit: $(KIT)/.ready
 # FLOW
 # orfs runs targets of OpenROAD-flow-scripts for a level, with its results under build/LEVEL.
 define orfs
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(KIT) NUM_CORES=$(NUM_CORES) PROJECT_DIR=$(PROJECT) \
   DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(PROJECT)/$(BUILD)/$(1) \
   RESULTS_DIR=$(PROJECT)/$(BUILD)/$(1)/results LOG_DIR=$(PROJECT)/$(BUILD)/$(1)/logs \
@@ -162,3 +162,11 @@ ci:
 ci-flow: xcheck
 	$(MAKE) --no-print-directory early-tile_column check-floorplan-tile_column
 	$(MAKE) --no-print-directory early-pinnacle_ctx check-macros
+
+# LAYOUT PICTURE
+# The README's picture of the placed top. The GUI needs a display, which xvfb-run provides.
+doc/pinnacle_ctx_placed.png: $(pinnacle_ctx_RESULTS)/3_place.odb scripts/layout_image.tcl
+	IMAGE_ODB=$< IMAGE_PNG=$(PROJECT)/$@ IMAGE_WIDTH=900 xvfb-run -a openroad -no_init -gui -exit scripts/layout_image.tcl
+
+.PHONY: image
+image: doc/pinnacle_ctx_placed.png

@@ -166,3 +166,37 @@ Second review
        input ``seq_frame_start``, the left-context copies and closed seam sides.
      - ``+test=reset_apb``: frame start after an APB reset in mid-frame; seam and left-context reads
        of the new frame checked.
+
+Found in verification
+---------------------
+
+These faults were shown by the bench against the specification and the RTL. Each changed the
+specification, so each was reviewed like the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - VF1
+     - An APB access whose setup phase falls in the first ``apb_pclk`` cycle after
+       ``apb_presetn`` rises completes while the register file is still held by its reset
+       synchronizer: a read of ``ID`` returns zero and a write of ``CTRL`` is lost.
+     - medium
+     - ``apb_pready`` is low while the register file is in reset, and an access whose setup phase
+       fell in reset is taken in its first access cycle after it.
+     - ``+test=reset_apb``: an access in the first cycle after the reset, checked.
+   * - VF2
+     - Columns 0 and 1 each offer the seam writes of superblock row r+1 ahead of a stripe write
+       that one of their own restoration row reads of row r waits for. Each seam write waits for
+       the other column's seam reads of row r, which wait behind that row read, and neither column
+       finishes.
+     - high
+     - No change to the design: the port order and the one-row seam SRAMs make it inherent. The
+       interface states the usage rule that each column ends its restoration seam reads of a row
+       before it offers the seam writes of the next.
+     - ``+test=seam`` keeps the rule; the rule is in the integration notes.

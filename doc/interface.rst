@@ -197,7 +197,8 @@ Port                        Dir   Meaning
 =========================== ===== ===========================================================
 
 A seam write leaves the partition two cycles after its beat is accepted when the port is not
-stalled. A seam read is driven in cycle 2 after its request was accepted, the top's SRAM takes its
+stalled. A side's seam write register takes the next seam beat in the cycle after the top has taken
+the previous one, so each side passes at most one seam word every two cycles. A seam read is driven in cycle 2 after its request was accepted, the top's SRAM takes its
 address at the end of cycle 2, and the partition takes ``seam_*_rd_data`` at the end of cycle 3.
 
 Control, clock, reset and test

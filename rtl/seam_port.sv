@@ -82,9 +82,10 @@ module seam_port (
   assign seam_e_rd_last = read_last_q[1];
 
   // WRITE REGISTERS
-  // The next seam beat of a side may load in the cycle that the top takes the held one.
-  assign write_free_w = !write_valid[0] || seam_w_wr_ready;
-  assign write_free_e = !write_valid[1] || seam_e_wr_ready;
+  // The next seam beat of a side loads in the cycle after the top takes the held one, so that
+  // seam_*_wr_ready, which arrives late from the top, does not steer the row write skid.
+  assign write_free_w = !write_valid[0];
+  assign write_free_e = !write_valid[1];
 
   for (genvar s = 0; s < 2; s++) begin : g_write
     logic        write_clk;

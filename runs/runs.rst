@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Figures are from the flow's own report at
+the stage named, at the slow corner with ideal clocks, placement parasitics, 5% derates and the
+SRAMs' 10%. Overflow and DRC counts come with routing.
+
+=== ============ ============ =========== ========= ========== ========== ======== ========= ======== ===============
+Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Cells    Cell area Util (%) Record
+=== ============ ============ =========== ========= ========== ========== ======== ========= ======== ===============
+1   tile_column  7adeee7 (4)  global pl.  -548.0    -763.4     -4.6       51,788   7,656     53.79    row_write_input
+2   tile_column  7adeee7 (4)  placed      -183.8    -7.2       -4.7       48,463   7,366     52.88    row_write_input
+3   tile_column  3d8a4a5 (2)  placed      -190.8    -8.6       -4.3       41,541   6,412     53.15    row_write_input
+4   tile_column  710789d (2)  placed      -201.8    -9.2       -15.0      41,038   6,377     53.04    row_write_input
+5   tile_column  5e59769 (2)  placed      -86.9     -1.2       -14.2      41,771   6,462     53.00    row_write_input
+6   pinnacle_ctx 7adeee7      placed      -410.6    -73.8      16.2       8,532    1,303     69.78    top_placement
+=== ============ ============ =========== ========= ========== ========== ======== ========= ======== ===============
+
+The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
+was still being written, on top of the commit named. Run 5 is the CI flow on a clean checkout.
+Cell counts include taps, tie cells and the buffers that placement added; utilization is standard
+cells without fill and decap, plus macros, over the core.
