@@ -24,15 +24,18 @@ module response_buffer #(
   logic [COUNT_BITS-1:0] stored;
   logic [COUNT_BITS-1:0] outstanding;
   logic                  pop;
-  logic [COUNT_BITS-1:0] outstanding_kept;
+  logic [COUNT_BITS-1:0] outstanding_up;
+  logic [COUNT_BITS-1:0] outstanding_down;
 
   assign pop = out_valid && out_ready;
   assign out_valid = stored != '0;
   assign out_data = entry_data[read_ptr];
   assign space = outstanding != COUNT_BITS'(DEPTH);
 
-  // The port's valid arrives late, so it only selects between two counts made from registers.
-  assign outstanding_kept = outstanding - COUNT_BITS'(pop);
+  // The request valid and the response ready arrive late from the pins, so they only select
+  // between counts made from registers.
+  assign outstanding_up = outstanding + 1'b1;
+  assign outstanding_down = outstanding - 1'b1;
 
   // ENTRY STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -68,7 +71,11 @@ module response_buffer #(
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       stored <= stored + COUNT_BITS'(push) - COUNT_BITS'(pop);
-      outstanding <= reserve ? outstanding_kept + 1'b1 : outstanding_kept;
+      if (reserve && !pop) begin
+        outstanding <= outstanding_up;
+      end else if (pop && !reserve) begin
+        outstanding <= outstanding_down;
+      end
     end
   end
 

@@ -46,10 +46,24 @@ WNS (ps)                            -201.8    -86.9
 TNS (ns)                            -9.2      -1.2
 =================================== ========= =========
 
-Run 5's worst paths start at ``cdef_req_valid``: the read's acceptance was added into the read
+Run 5's worst paths started at ``cdef_req_valid``: the read's acceptance was added into the read
 stamp of the row write skid and into the response credit count at the pins (-87 and -70 ps).
 Commit b4ec8f7 stores the same-cycle acceptance as a bit beside the registered count, and lets the
-valid select between counts made from registers. That commit has not been placed yet, so the
-partition's placed WNS stays open in the pending list with run 5's figure.
+valid select between counts made from registers. Run 6 then showed ``seam_w_wr_ready`` steering
+the skid (-93 ps), since a side's seam write register took the next beat in the cycle the top took
+the held one. Commit bc09d28 frees the register a cycle later instead, which halves the seam write
+rate of one side and leaves pixel beats alone (run 7, -75.6 ps).
 
-Not checked: hold is -14 ps at placement, which the clock tree and hold repair address later.
+=================================== ========= ========= ========= =========
+Placed, tile_column                 Run 4     Run 5     Run 6     Run 7
+=================================== ========= ========= ========= =========
+WNS (ps)                            -201.8    -86.9     -93.3     -75.6
+TNS (ns)                            -9.2      -1.2      -7.7      -3.4
+=================================== ========= ========= ========= =========
+
+Run 7's worst paths run from ``lr_rsp_ready`` into the response credit count (-75.6 ps) and from
+``lr_req_valid`` through the row-code decode into the pixel read count (-69.5 ps). The credit count
+now takes its next value by a select between counts made from registers (after run 7, not yet
+placed). The pixel read count still decodes the row code at the pins; it stays open.
+
+Not checked: hold is -15 ps at placement, which the clock tree and hold repair address later.

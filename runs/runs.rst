@@ -13,10 +13,14 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Cells 
 3   tile_column  3d8a4a5 (2)  placed      -190.8    -8.6       -4.3       41,541   6,412     53.15    row_write_input
 4   tile_column  710789d (2)  placed      -201.8    -9.2       -15.0      41,038   6,377     53.04    row_write_input
 5   tile_column  5e59769 (2)  placed      -86.9     -1.2       -14.2      41,771   6,462     53.00    row_write_input
-6   pinnacle_ctx 7adeee7      placed      -410.6    -73.8      16.2       8,532    1,303     69.78    top_placement
+6   tile_column  b4ec8f7 (2)  placed      -93.3     -7.7       -15.1      41,309   6,403     52.98    row_write_input
+7   tile_column  bc09d28 (2)  placed      -75.6     -3.4       -14.7      41,826   6,472     53.12    row_write_input
+8   pinnacle_ctx 7adeee7      placed      -410.6    -73.8      16.2       8,532    1,303     69.78    top_placement
+9   pinnacle_ctx bc09d28      placed      -545.3    -38.8      1.3        7,868    1,190     69.47    top_placement
 === ============ ============ =========== ========= ========== ========== ======== ========= ======== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
-was still being written, on top of the commit named. Run 5 is the CI flow on a clean checkout.
+was still being written, on top of the commit named. Runs 5 to 7 are the CI flow on a clean checkout. Run 9 took the top's flow settings while they
+were being changed, on top of the commit named.
 Cell counts include taps, tie cells and the buffers that placement added; utilization is standard
 cells without fill and decap, plus macros, over the core.
