@@ -423,13 +423,18 @@ module read_path #(
   );
 
   // PIXEL READ COUNTS
+  // The acceptance arrives late from the pins, so it only selects the count made from registers.
+  logic [3:0] pixels_accepted_up;
+
+  assign pixels_accepted_up = pixels_accepted + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pixels_accepted <= '0;
       pixels_issued <= '0;
     end else begin
       if (pixel_accept) begin
-        pixels_accepted <= pixels_accepted + 1'b1;
+        pixels_accepted <= pixels_accepted_up;
       end
       pixels_issued <= pixels_issued + 4'(pixel_issue);
     end
