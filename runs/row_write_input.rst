@@ -61,9 +61,29 @@ WNS (ps)                            -201.8    -86.9     -93.3     -75.6
 TNS (ns)                            -9.2      -1.2      -7.7      -3.4
 =================================== ========= ========= ========= =========
 
-Run 7's worst paths run from ``lr_rsp_ready`` into the response credit count (-75.6 ps) and from
-``lr_req_valid`` through the row-code decode into the pixel read count (-69.5 ps). The credit count
-now takes its next value by a select between counts made from registers (after run 7, not yet
-placed). The pixel read count still decodes the row code at the pins; it stays open.
+Run 7's worst paths ran from ``lr_rsp_ready`` into the response credit count (-75.6 ps) and from
+``lr_req_valid`` into the pixel read count (-69.5 ps), where synthesis had folded the acceptance
+into the count's carry chain. Commits c9b80f2 and 3b08982 make both counts' next values from
+registers alone and let the pins only select them. Run 8 met the stage's aim:
+
+=================================== ========= ========= ========= ========= =========
+Placed, tile_column                 Run 4     Run 5     Run 6     Run 7     Run 8
+=================================== ========= ========= ========= ========= =========
+WNS (ps)                            -201.8    -86.9     -93.3     -75.6     -48.1
+TNS (ns)                            -9.2      -1.2      -7.7      -3.4      -0.6
+=================================== ========= ========= ========= ========= =========
+
+::
+
+   Startpoint: lr_req_valid (input port clocked by core_clk)
+   Endpoint: u_lr_read.pixels_accepted[3]$_SDFFE_PN0P_       -48.1 slack (VIOLATED)
+   Startpoint: u_ctx.u_response.read_ptr[1]$_SDFFE_PN0P_
+   Endpoint: ctx_rsp_data[136] (output port clocked by core_clk)   -45.3 slack (VIOLATED)
+   Startpoint: lr_req_valid (input port clocked by core_clk)
+   Endpoint: u_rw.head[0]$_DFF_P_                               -40.2 slack (VIOLATED)
+
+The rest are port paths of the same kind, a pin and a register far apart across the south strip,
+which the clock tree's latency and timing repair after it will move. The figures are from placement
+with ideal clocks.
 
 Not checked: hold is -15 ps at placement, which the clock tree and hold repair address later.

@@ -15,12 +15,13 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Cells 
 5   tile_column  5e59769 (2)  placed      -86.9     -1.2       -14.2      41,771   6,462     53.00    row_write_input
 6   tile_column  b4ec8f7 (2)  placed      -93.3     -7.7       -15.1      41,309   6,403     52.98    row_write_input
 7   tile_column  bc09d28 (2)  placed      -75.6     -3.4       -14.7      41,826   6,472     53.12    row_write_input
-8   pinnacle_ctx 7adeee7      placed      -410.6    -73.8      16.2       8,532    1,303     69.78    top_placement
-9   pinnacle_ctx bc09d28      placed      -545.3    -38.8      1.3        7,868    1,190     69.47    top_placement
+8   tile_column  3b08982 (2)  placed      -48.1     -0.6       -15.4      42,409   6,512     53.16    row_write_input
+9   pinnacle_ctx 7adeee7      placed      -410.6    -73.8      16.2       8,532    1,303     69.78    top_placement
+10  pinnacle_ctx bc09d28      placed      -545.3    -38.8      1.3        7,868    1,190     69.47    top_placement
 === ============ ============ =========== ========= ========== ========== ======== ========= ======== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
-was still being written, on top of the commit named. Runs 5 to 7 are the CI flow on a clean checkout. Run 9 took the top's flow settings while they
+was still being written, on top of the commit named. Runs 5 to 8 are the flow on a clean checkout. Run 10 took the top's flow settings while they
 were being changed, on top of the commit named.
 Cell counts include taps, tie cells and the buffers that placement added; utilization is standard
 cells without fill and decap, plus macros, over the core.

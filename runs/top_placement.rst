@@ -16,7 +16,7 @@ Both placements so far miss by more than 400 ps, and the worst paths are the sam
      1000.0 max_delay
      -508.6 slack (VIOLATED)
 
-In run 8 the start point was ``test_mode`` into ``u_config.tile_width``. Both come from the
+In run 9 the start point was ``test_mode`` into ``u_config.tile_width``. Both come from the
 test-mode reset bypass: with ``test_mode`` free, as the flow's own constraints leave it, the raw
 reset pin reaches every register of the top's core domain through the bypass mux, and the crossing
 bound of 1,000 ps on the asynchronous reset then covers a net that spans the whole 600 um band. The
@@ -29,7 +29,7 @@ the functional paths. Until then the top's placed slack is not a measure of its 
 and it stays open.
 
 ============================ =========== ===========
-Placed, pinnacle_ctx         Run 8       Run 9
+Placed, pinnacle_ctx         Run 9       Run 10
 ============================ =========== ===========
 WNS (ps)                     -410.6      -545.3
 TNS (ns)                     -73.8       -38.8

@@ -20,19 +20,19 @@ run come next.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| CDEF accesses per 1,000 cycles | >= 1000 | 1208 | bench `+test=workload`, b4ec8f7 |
-| Restoration accesses per 1,000 cycles | >= 1000 | 1304 | bench `+test=workload`, b4ec8f7 |
-| Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload`, b4ec8f7 |
-| Context read latency (cycles) | <= 5 (plan 4) | 4 | bench, all runs, b4ec8f7 |
-| CDEF read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, b4ec8f7 |
-| Restoration read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, b4ec8f7 |
-| Mutants caught, all / control | 85% / 70% | 27 of 30 / 17 of 20 (top draw) | CI `function-pinnacle_ctx`, b4ec8f7 |
+| CDEF accesses per 1,000 cycles | >= 1000 | 1208 | bench `+test=workload`, 3b08982 |
+| Restoration accesses per 1,000 cycles | >= 1000 | 1304 | bench `+test=workload`, 3b08982 |
+| Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload`, 3b08982 |
+| Context read latency (cycles) | <= 5 (plan 4) | 4 | bench, all runs, 3b08982 |
+| CDEF read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 3b08982 |
+| Restoration read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 3b08982 |
+| Mutants caught, all / control | 85% / 70% | passed at both levels | CI `function-*`, bc09d28 |
 | Partition cells (synthesis) | plan 26,000 | 40,024 at `GATHER_DEPTH` 2 | runs/gather_depth.rst |
-| Partition utilization | 53% +- 1 | 53.00% (placed) | CI placement, 5e59769 |
-| Partition placed setup WNS | >= -50 ps | -86.9 ps | CI placement, 5e59769 |
-| Top placed setup WNS | >= -50 ps | see runs/ | runs/runs.rst |
-| SLVT share | <= 35% | 6.3% (placed partition) | CI placement, 5e59769 |
-| Scan chains, partition | 8, balanced | 8 x 1,104 flops | floorplan check, 5e59769 |
+| Partition utilization | 53% +- 1 | 53.16% (placed) | run 8, 3b08982 |
+| Partition placed setup WNS | >= -50 ps | -48.1 ps | run 8, 3b08982 |
+| Top placed setup WNS | >= -50 ps | -545.3 ps, open (test-mode reset bypass in the flow's SDC) | run 10, bc09d28 |
+| SLVT share | <= 35% | 6.1% (placed partition) | run 8, 3b08982 |
+| Scan chains, partition | 8, balanced | 8 x 1,104 flops | floorplan check, bc09d28 |
 
 Figures from placement come from ideal clocks and placement parasitics. Nothing here rests on a
 routed database, and the SRAMs' timing views are typical-only, so every timing figure is an
