@@ -109,13 +109,17 @@ set_output_delay {*}$::apb_side -min 0 -add_delay [get_ports {scan_out[33]}]
 budget core_clk input 500 {scan_en test_mode}
 
 # ASYNCHRONOUS RESETS
-# Both resets enter asynchronously and are synchronized in their own domain, so they are bounded
-# by one period of that domain and have no hold check.
-set_max_delay [expr {$::shift_mode ? 10000 : 1000}] -ignore_clock_latency -from [get_ports core_rst_n]
+# Both resets enter asynchronously and are synchronized in their own domain, so in func they are
+# bounded by one period of that domain and have no hold check. Through the test bypass they reach
+# every register of their domain, which only shift uses, so the flow and shift bound them by the
+# shift period.
+set reset_bound [expr {$sdc_mode eq "func" ? 1000 : 10000}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check on the asynchronous core reset.
 set_false_path -hold -from [get_ports core_rst_n]
-# The APB reset, bounded by one APB period.
-set_max_delay [expr {$::shift_mode ? 10000 : 5000}] -ignore_clock_latency -from [get_ports apb_presetn]
+# The APB reset, bounded by one APB period in func.
+set reset_bound [expr {$sdc_mode eq "func" ? 5000 : 10000}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports apb_presetn]
 # No hold check on the asynchronous APB reset.
 set_false_path -hold -from [get_ports apb_presetn]
 

@@ -18,10 +18,12 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Cells 
 8   tile_column  3b08982 (2)  placed      -48.1     -0.6       -15.4      42,409   6,512     53.16    row_write_input
 9   pinnacle_ctx 7adeee7      placed      -410.6    -73.8      16.2       8,532    1,303     69.78    top_placement
 10  pinnacle_ctx bc09d28      placed      -545.3    -38.8      1.3        7,868    1,190     69.47    top_placement
+11  pinnacle_ctx 1d3eab0+     placed      -446.6    -35.1      -6.2       7,833    1,180     69.5     top_placement
 === ============ ============ =========== ========= ========== ========== ======== ========= ======== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
-was still being written, on top of the commit named. Runs 5 to 8 are the flow on a clean checkout. Run 10 took the top's flow settings while they
-were being changed, on top of the commit named.
+was still being written, on top of the commit named. Runs 5 to 8 are the flow on a clean checkout. Runs 10 and 11 took the top's flow settings while
+they were being changed, on top of the commit named (run 11's settings are those of the commit
+after 1d3eab0).
 Cell counts include taps, tie cells and the buffers that placement added; utilization is standard
 cells without fill and decap, plus macros, over the core.

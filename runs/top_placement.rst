@@ -23,18 +23,28 @@ bound of 1,000 ps on the asynchronous reset then covers a net that spans the who
 path does not exist in either sign-off mode: ``func`` holds ``test_mode`` at 0, so the pin reaches
 only the reset synchronizer, and ``shift`` runs at 10 ns.
 
-The fix, still to be run, is to hold ``test_mode`` at 0 in the flow's constraints as well (leaving
-``scan_en`` free, so that shift paths still get hold repair), so that placement and repair work on
-the functional paths. Until then the top's placed slack is not a measure of its functional timing,
-and it stays open.
+The flow's constraints now bound the reset pins by the 10 ns shift period in the flow and in
+``shift``, and by one period of their own clock in ``func``, where only the synchronizer reads
+them. Run 11 then showed the functional cause:
 
-============================ =========== ===========
-Placed, pinnacle_ctx         Run 9       Run 10
-============================ =========== ===========
-WNS (ps)                     -410.6      -545.3
-TNS (ns)                     -73.8       -38.8
-Utilization (%)              69.78       69.47
-============================ =========== ===========
+::
+
+   u_core_reset stage 2 -> AND/OR -> eight BUFx16 wire buffers in a chain -> u_config.tile_width
+   -446.6 slack (VIOLATED)
+
+The synchronized core reset leaves one register at the band's west end and must reach every
+register of the top's core domain, along the whole 630 um row, within one cycle; frame start and the
+enables fan out the same way. The fix is in the RTL: a local copy of the last reset stage (and of
+the configuration registers) near each seam pair and the sequencer, kept apart in synthesis, so that
+no single-cycle net spans the band. It has not been made yet, and the top's placed slack stays open.
+
+============================ =========== =========== ===========
+Placed, pinnacle_ctx         Run 9       Run 10      Run 11
+============================ =========== =========== ===========
+WNS (ps)                     -410.6      -545.3      -446.6
+TNS (ns)                     -73.8       -38.8       -35.1
+Utilization (%)              69.78       69.47       69.5
+============================ =========== =========== ===========
 
 Utilization at the top counts the partitions as macros, so it is not the 53% target, which is the
-partitions' own.
+partitions' own. Timing repair before the clock tree is not run at either level yet.

@@ -217,31 +217,35 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
+# The next stop of a chain after a net, breadth first through at most depth buffers: a flop's
+# SI pin or a scan output.
 proc scan_stop {net depth} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return [list out [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [list flop [$iterm getInst]]
-    }
-  }
-  if {$depth > 0} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_buffer $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            set found [scan_stop [$output getNet] [expr {$depth - 1}]]
-            if {[llength $found]} {
-              return $found
+  set frontier [list $net]
+  for {set level 0} {$level <= $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [list out [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop [$iterm getInst]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
             }
           }
         }
       }
     }
+    set frontier $next
   }
   return {}
 }
@@ -283,7 +287,7 @@ proc trace_chains {inputs} {
     set length 0
     set end ""
     while {$net ne "NULL" && $length <= 100000} {
-      set stop [scan_stop $net 6]
+      set stop [scan_stop $net 20]
       if {![llength $stop]} {
         break
       }

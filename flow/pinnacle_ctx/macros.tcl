@@ -87,8 +87,10 @@ for {set boundary 0} {$boundary < 3} {incr boundary} {
 }
 
 # KEEP-OUT
-# The process monitor takes the north-east corner, a sixth of the width by a third of the height.
-# It gets no rows, no cell and no wire of this block. The east sixth below it holds no logic.
+# The process monitor takes the north-east corner, a sixth of the width by a third of the height,
+# and gets no cell and no wire of this block. The east sixth below it holds no partition and no
+# logic, so the rows stop at the keep-out's west edge over the whole height, and decap goes into
+# that strip only when rows are made for it.
 set keepout_x [expr {round($die_width * 5.0 / 6.0 * $dbu)}]
 set keepout_y [expr {round($die_height * 2.0 / 3.0 * $dbu)}]
 set die_ux [$die xMax]
@@ -96,7 +98,7 @@ set die_uy [$die yMax]
 
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
+  if {[$box xMax] <= $keepout_x} {
     continue
   }
   set name [$row getName]
@@ -110,16 +112,12 @@ foreach row [$block getRows] {
   }
 }
 
-# An exclusive region with no members keeps logic out of the east sixth, where the taps stay.
-set east_sixth [odb::dbRegion_create $block east_sixth]
-$east_sixth setRegionType EXCLUSIVE
-odb::dbBox_create $east_sixth $keepout_x 0 $die_ux $keepout_y
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     odb::dbObstruction_create $block $layer $keepout_x $keepout_y $die_ux $die_uy
   }
 }
 
-puts [format "macros: partitions from %.3f um, channels %s um, keep-out from (%.1f, %.1f) um" \
+puts [format "macros: first channel from %.3f um, channel widths %s um, keep-out from (%.1f, %.1f) um" \
   [lindex [lindex $channels 0] 0] [join [lmap channel $channels {format %.2f [expr {[lindex $channel 1] - [lindex $channel 0]}]}] {, }] \
   [expr {double($keepout_x) / $dbu}] [expr {double($keepout_y) / $dbu}]]
