@@ -247,22 +247,24 @@ Port budgets at the top count from the mean clock arrival at the registers, in `
 400 ps in and out, row write 450 ps in (``rw_ready`` 450 ps out), CDEF and restoration 500 ps in and
 out, APB 2.0 ns, and 500 ps for every other port. In ``shift`` every port has 3.0 ns. A partition
 budget adds the top's port buffer at the limit's load (about 30 ps in and 40 ps out from the SS
-Liberty) and 20 ps for the clock skew between the top and the partition:
+Liberty) and 30 ps for the clock skew between the top and the partition:
 
 ===================================== =========== =========== ================================
 Partition port group                  Input (ps)  Output (ps) From
 ===================================== =========== =========== ================================
-context                               450         460         400 + buffer + 20
-row write (``rw_ready`` out)          500         510         450 + buffer + 20
-CDEF and restoration                  550         560         500 + buffer + 20
-seam, from and to the top's SRAMs     see below   see below   top SRAM timing
-control and configuration             500         500         top registers
+context                               460         470         400 + buffer + 30
+row write (``rw_ready`` out)          510         520         450 + buffer + 30
+CDEF and restoration                  560         570         500 + buffer + 30
+seam, from and to the top's SRAMs     600         500         top SRAM timing (below)
+control, configuration, seam flow     500         500         top registers
+test (``scan_*``, ``test_mode``)      560         570         as the read ports
 ===================================== =========== =========== ================================
 
 A seam read leaves a partition register, crosses the top's mux and reaches the SRAM's address pins
 within one cycle, and the SRAM data returns to a partition register within the next. With 240 ps of
 SRAM clock to output and 55 ps of setup, the partition keeps 500 ps for the request and 400 ps for
-the returning data, and the top the rest.
+the returning data, and the top the rest. In ``shift`` every partition port has 3,060 ps in and
+3,070 ps out.
 
 Latency
 ~~~~~~~

@@ -23,28 +23,28 @@ name = "shift"
 sdc = ["constraints/tile_column_shift.sdc"]
 
 # PORT BUDGETS
-# The top's budgets plus its port buffer at 5 fF and 20 ps of skew between the levels.
+# The top's budgets plus its port buffer at 5 fF and 30 ps of skew between the levels.
 [[timing.port]]
 name = ["ctx_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.46]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rw_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.51]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.52]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["cdef_*", "lr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.56]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.57]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
