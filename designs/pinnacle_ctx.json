@@ -18,6 +18,8 @@
     "rtl/seam_port.sv",
     "rtl/tile_column.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
+    "rtl/control_stage.sv",
     "rtl/handshake_source.sv",
     "rtl/handshake_dest.sv",
     "rtl/apb_regfile.sv",

@@ -36,6 +36,8 @@
       "rtl/sync_cell.sv",
       "rtl/sram_128x64.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_stage.sv",
+      "rtl/control_stage.sv",
       "rtl/handshake_source.sv",
       "rtl/handshake_dest.sv",
       "rtl/apb_regfile.sv",

@@ -116,7 +116,9 @@ Unit                      Function                                              
 ``core_config``           core copies of the configuration, frame start, errors   flip-flops
 ``seam_buffer`` (x3)      one boundary, row-level flow control                    2 x 128x64
 ``row_sequencer``         superblock-row counts and ``seq_go``                    flip-flops
-``reset_sync`` (x2)       reset synchronizer and distribution                     flip-flops
+``reset_sync`` (x2)       reset synchronizer and first pipeline stage             flip-flops
+``reset_stage`` (x11)     last core reset stage, one copy per region              flip-flops
+``control_stage`` (x8)    registered configuration copy, one per region           flip-flops
 ========================= ======================================================= =================
 
 Each seam SRAM holds one superblock row of one side of a boundary. Its flow control is one flag: a
@@ -156,6 +158,11 @@ the two destination cycles that the handshake gives the held data.
 
 Each top reset is synchronized once in its own domain. The core reset is then pipelined by two
 stages to every partition, which registers it once more, so all four leave reset in one cycle. The
+second stage is a separate register in each region of the band (configuration, sequencer, each seam
+pair, each partition and each edge of the row), because one reset net across the 630 um band does
+not settle within a cycle. Frame start, the enables and the widths likewise reach the sequencer, each
+seam pair and each partition through a register of their own, so every load sees a transfer one
+cycle after ``core_config`` takes it, and all loads in the same cycle. The
 minimum reset length is 8 cycles of the reset's own clock. That covers a cycle lost in the
 synchronizer, the two pipeline stages, the partition's reset register, and a handshake caught in
 any phase (its request, acknowledge and state flops clear in one cycle of reset). In ``test_mode``

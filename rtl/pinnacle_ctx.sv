@@ -154,7 +154,13 @@ module pinnacle_ctx (
   output logic [119:0]   col3_lr_rsp_data
 );
 
-  logic             core_reset_n;
+  logic             core_reset_early_n;
+  logic             config_reset_n;
+  logic             sequencer_reset_n;
+  logic             west_edge_reset_n;
+  logic             east_edge_reset_n;
+  logic [2:0]       seam_reset_n;
+  logic [3:0]       column_reset_n;
   logic             apb_reset_n;
 
   logic             config_request;
@@ -168,6 +174,13 @@ module pinnacle_ctx (
   logic [3:0]       column_enable;
   logic [3:0][10:0] tile_width;
   logic             frame_start;
+  logic             sequencer_frame_start;
+  logic [3:0]       sequencer_enable;
+  logic [2:0]       seam_frame_start;
+  logic [2:0][1:0]  seam_enable;
+  logic [3:0]       column_frame_start;
+  logic [3:0]       column_enable_local;
+  logic [3:0][10:0] column_width;
   logic [3:0]       seq_go;
   logic [3:0]       seq_row_done;
   logic [3:0][7:0]  row_count;
@@ -204,16 +217,69 @@ module pinnacle_ctx (
   logic             east_edge_error;
 
   // RESETS
-  // The core reset reaches every partition and the top's core logic through the same two
-  // pipeline stages, so all of them leave reset in one cycle.
+  // The core reset is synchronized at the band's west end and pipelined by two stages to every
+  // load. The second stage is a copy in each region (sequencer, each seam pair, each partition,
+  // each edge), so that no single-cycle reset net spans the band. Synthesis keeps the copies apart.
   reset_sync #(
-    .PIPELINE (2)
+    .PIPELINE (1)
   ) u_core_reset (
     .clk         (core_clk),
     .reset_in_n  (core_rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_reset_n)
+    .reset_out_n (core_reset_early_n)
   );
+
+  reset_stage u_config_reset (
+    .clk         (core_clk),
+    .reset_in_n  (core_reset_early_n),
+    .reset_pin_n (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (config_reset_n)
+  );
+
+  reset_stage u_sequencer_reset (
+    .clk         (core_clk),
+    .reset_in_n  (core_reset_early_n),
+    .reset_pin_n (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (sequencer_reset_n)
+  );
+
+  reset_stage u_west_edge_reset (
+    .clk         (core_clk),
+    .reset_in_n  (core_reset_early_n),
+    .reset_pin_n (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (west_edge_reset_n)
+  );
+
+  reset_stage u_east_edge_reset (
+    .clk         (core_clk),
+    .reset_in_n  (core_reset_early_n),
+    .reset_pin_n (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (east_edge_reset_n)
+  );
+
+  for (genvar b = 0; b < 3; b++) begin : g_seam_reset
+    reset_stage u_reset (
+      .clk         (core_clk),
+      .reset_in_n  (core_reset_early_n),
+      .reset_pin_n (core_rst_n),
+      .test_mode   (test_mode),
+      .reset_out_n (seam_reset_n[b])
+    );
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_column_reset
+    reset_stage u_reset (
+      .clk         (core_clk),
+      .reset_in_n  (core_reset_early_n),
+      .reset_pin_n (core_rst_n),
+      .test_mode   (test_mode),
+      .reset_out_n (column_reset_n[c])
+    );
+  end
 
   reset_sync #(
     .PIPELINE (0)
@@ -249,7 +315,7 @@ module pinnacle_ctx (
   // CORE CONFIGURATION
   core_config u_config (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (config_reset_n),
     .test_enable        (scan_en),
     .config_request     (config_request),
     .config_acknowledge (config_acknowledge),
@@ -267,12 +333,43 @@ module pinnacle_ctx (
     .frame_start        (frame_start)
   );
 
+  // LOCAL CONFIGURATION COPIES
+  // Frame start, enables and widths reach each region through a register of its own, so every
+  // load sees them one cycle after the core takes the transfer.
+  control_stage #(
+    .WIDTH (5)
+  ) u_sequencer_control (
+    .clk      (core_clk),
+    .data_in  ({frame_start, column_enable}),
+    .data_out ({sequencer_frame_start, sequencer_enable})
+  );
+
+  for (genvar b = 0; b < 3; b++) begin : g_seam_control
+    control_stage #(
+      .WIDTH (3)
+    ) u_control (
+      .clk      (core_clk),
+      .data_in  ({frame_start, column_enable[b+1], column_enable[b]}),
+      .data_out ({seam_frame_start[b], seam_enable[b]})
+    );
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_column_control
+    control_stage #(
+      .WIDTH (13)
+    ) u_control (
+      .clk      (core_clk),
+      .data_in  ({frame_start, column_enable[c], tile_width[c]}),
+      .data_out ({column_frame_start[c], column_enable_local[c], column_width[c]})
+    );
+  end
+
   // SEQUENCER
   row_sequencer u_sequencer (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .frame_start   (frame_start),
-    .column_enable (column_enable),
+    .rst_n         (sequencer_reset_n),
+    .frame_start   (sequencer_frame_start),
+    .column_enable (sequencer_enable),
     .row_done      (seq_row_done),
     .go            (seq_go),
     .row_count     (row_count)
@@ -281,7 +378,7 @@ module pinnacle_ctx (
   // TILE COLUMNS
   tile_column u_col0 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (column_reset_n[0]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[7:0]),
@@ -340,17 +437,17 @@ module pinnacle_ctx (
     .seam_e_rd_last    (seam_e_rd_last[0]),
     .seam_e_rd_open    (seam_e_rd_open[0]),
     .seam_e_rd_data    (seam_e_rd_data[0]),
-    .cfg_enable        (column_enable[0]),
-    .cfg_tile_width    (tile_width[0]),
+    .cfg_enable        (column_enable_local[0]),
+    .cfg_tile_width    (column_width[0]),
     .seq_go            (seq_go[0]),
-    .seq_frame_start   (frame_start),
+    .seq_frame_start   (column_frame_start[0]),
     .seq_row_done      (seq_row_done[0]),
     .err_event         (err_event[0])
   );
 
   tile_column u_col1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (column_reset_n[1]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[15:8]),
@@ -409,17 +506,17 @@ module pinnacle_ctx (
     .seam_e_rd_last    (seam_e_rd_last[1]),
     .seam_e_rd_open    (seam_e_rd_open[1]),
     .seam_e_rd_data    (seam_e_rd_data[1]),
-    .cfg_enable        (column_enable[1]),
-    .cfg_tile_width    (tile_width[1]),
+    .cfg_enable        (column_enable_local[1]),
+    .cfg_tile_width    (column_width[1]),
     .seq_go            (seq_go[1]),
-    .seq_frame_start   (frame_start),
+    .seq_frame_start   (column_frame_start[1]),
     .seq_row_done      (seq_row_done[1]),
     .err_event         (err_event[1])
   );
 
   tile_column u_col2 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (column_reset_n[2]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[23:16]),
@@ -478,17 +575,17 @@ module pinnacle_ctx (
     .seam_e_rd_last    (seam_e_rd_last[2]),
     .seam_e_rd_open    (seam_e_rd_open[2]),
     .seam_e_rd_data    (seam_e_rd_data[2]),
-    .cfg_enable        (column_enable[2]),
-    .cfg_tile_width    (tile_width[2]),
+    .cfg_enable        (column_enable_local[2]),
+    .cfg_tile_width    (column_width[2]),
     .seq_go            (seq_go[2]),
-    .seq_frame_start   (frame_start),
+    .seq_frame_start   (column_frame_start[2]),
     .seq_row_done      (seq_row_done[2]),
     .err_event         (err_event[2])
   );
 
   tile_column u_col3 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (column_reset_n[3]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[31:24]),
@@ -547,21 +644,21 @@ module pinnacle_ctx (
     .seam_e_rd_last    (seam_e_rd_last[3]),
     .seam_e_rd_open    (seam_e_rd_open[3]),
     .seam_e_rd_data    (seam_e_rd_data[3]),
-    .cfg_enable        (column_enable[3]),
-    .cfg_tile_width    (tile_width[3]),
+    .cfg_enable        (column_enable_local[3]),
+    .cfg_tile_width    (column_width[3]),
     .seq_go            (seq_go[3]),
-    .seq_frame_start   (frame_start),
+    .seq_frame_start   (column_frame_start[3]),
     .seq_row_done      (seq_row_done[3]),
     .err_event         (err_event[3])
   );
   // SEAM BUFFERS
   seam_buffer u_seam0 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (seam_reset_n[0]),
     .test_enable   (scan_en),
-    .frame_start   (frame_start),
-    .west_enable   (column_enable[0]),
-    .east_enable   (column_enable[1]),
+    .frame_start   (seam_frame_start[0]),
+    .west_enable   (seam_enable[0][0]),
+    .east_enable   (seam_enable[0][1]),
     .west_wr_valid (seam_e_wr_valid[0]),
     .west_wr_ready (seam_e_wr_ready[0]),
     .west_wr_addr  (seam_e_wr_addr[0]),
@@ -588,11 +685,11 @@ module pinnacle_ctx (
 
   seam_buffer u_seam1 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (seam_reset_n[1]),
     .test_enable   (scan_en),
-    .frame_start   (frame_start),
-    .west_enable   (column_enable[1]),
-    .east_enable   (column_enable[2]),
+    .frame_start   (seam_frame_start[1]),
+    .west_enable   (seam_enable[1][0]),
+    .east_enable   (seam_enable[1][1]),
     .west_wr_valid (seam_e_wr_valid[1]),
     .west_wr_ready (seam_e_wr_ready[1]),
     .west_wr_addr  (seam_e_wr_addr[1]),
@@ -619,11 +716,11 @@ module pinnacle_ctx (
 
   seam_buffer u_seam2 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (seam_reset_n[2]),
     .test_enable   (scan_en),
-    .frame_start   (frame_start),
-    .west_enable   (column_enable[2]),
-    .east_enable   (column_enable[3]),
+    .frame_start   (seam_frame_start[2]),
+    .west_enable   (seam_enable[2][0]),
+    .east_enable   (seam_enable[2][1]),
     .west_wr_valid (seam_e_wr_valid[2]),
     .west_wr_ready (seam_e_wr_ready[2]),
     .west_wr_addr  (seam_e_wr_addr[2]),
@@ -652,17 +749,23 @@ module pinnacle_ctx (
   // Column 0 has no west neighbour and column 3 no east neighbour. Their writes are taken
   // and dropped, their reads return zero, and both raise the side's error bit.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!west_edge_reset_n) begin
       west_edge_ready <= 1'b0;
       west_edge_open <= 1'b0;
       west_edge_error <= 1'b0;
-      east_edge_ready <= 1'b0;
-      east_edge_open <= 1'b0;
-      east_edge_error <= 1'b0;
     end else begin
       west_edge_ready <= 1'b1;
       west_edge_open <= !(seam_w_rd_valid[0] && seam_w_rd_last[0]);
       west_edge_error <= (seam_w_wr_valid[0] && west_edge_ready) || seam_w_rd_valid[0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!east_edge_reset_n) begin
+      east_edge_ready <= 1'b0;
+      east_edge_open <= 1'b0;
+      east_edge_error <= 1'b0;
+    end else begin
       east_edge_ready <= 1'b1;
       east_edge_open <= !(seam_e_rd_valid[3] && seam_e_rd_last[3]);
       east_edge_error <= (seam_e_wr_valid[3] && east_edge_ready) || seam_e_rd_valid[3];

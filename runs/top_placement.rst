@@ -32,19 +32,42 @@ them. Run 11 then showed the functional cause:
    u_core_reset stage 2 -> AND/OR -> eight BUFx16 wire buffers in a chain -> u_config.tile_width
    -446.6 slack (VIOLATED)
 
-The synchronized core reset leaves one register at the band's west end and must reach every
+The synchronized core reset left one register at the band's west end and had to reach every
 register of the top's core domain, along the whole 630 um row, within one cycle; frame start and the
-enables fan out the same way. The fix is in the RTL: a local copy of the last reset stage (and of
-the configuration registers) near each seam pair and the sequencer, kept apart in synthesis, so that
-no single-cycle net spans the band. It has not been made yet, and the top's placed slack stays open.
+enables fanned out the same way.
 
-============================ =========== =========== ===========
-Placed, pinnacle_ctx         Run 9       Run 10      Run 11
-============================ =========== =========== ===========
-WNS (ps)                     -410.6      -545.3      -446.6
-TNS (ns)                     -73.8       -38.8       -35.1
-Utilization (%)              69.78       69.47       69.5
-============================ =========== =========== ===========
+Run 12 took the fix in the RTL. The core reset's second pipeline stage is now a register in each
+region (``reset_stage``: configuration, sequencer, each seam pair, each partition, each edge of the
+row), and frame start, the enables and the widths reach the sequencer, each seam pair and each
+partition through a register of their own (``control_stage``). Both modules carry
+``keep_hierarchy``, because flattening merged the equal copies back into one register in a first
+try. The reset still has two stages to every load, so the reset lengths in the interface stand, and
+every load sees a configuration transfer in the same cycle, one cycle later than before. The
+partitions are timed by the views of run 8's placement, whose RTL is unchanged.
+
+::
+
+   u_config.u_config_dest.acknowledge -> wire and slew buffers -> AND2 (capture, 9 loads)
+   -> seven BUFx16f -> NAND2x1 (246 ps slew) -> OA211 -> u_config.tile_width[34]/D
+   -48.3 slack (VIOLATED)
+   col0_lr_rsp_ready -> u_col0                              -13.2
+   col1_lr_rsp_ready -> u_col1                              -12.4
+
+The worst path left is the configuration capture enable, which reaches the 57 configuration
+registers of ``core_config``. The placer spreads those registers between the APB side and their
+regional copies, so the enable still crosses part of the band, through a NAND2x1 that placement's
+repair did not size up. Timing repair after the clock tree is expected to take it. The column input
+paths are the partition's own input budgets at the top's pins.
+
+============================ =========== =========== =========== ===========
+Placed, pinnacle_ctx         Run 9       Run 10      Run 11      Run 12
+============================ =========== =========== =========== ===========
+WNS (ps)                     -410.6      -545.3      -446.6      -48.3
+TNS (ns)                     -73.8       -38.8       -35.1       -0.13
+Hold (ps)                    16.2        1.3         -6.2        1.5
+Cells                        8,532       7,868       7,833       8,126
+Utilization (%)              69.78       69.47       69.5        69.46
+============================ =========== =========== =========== ===========
 
 Utilization at the top counts the partitions as macros, so it is not the 53% target, which is the
 partitions' own. Timing repair before the clock tree is not run at either level yet.

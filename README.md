@@ -30,7 +30,7 @@ run come next.
 | Partition cells (synthesis) | plan 26,000 | 40,024 at `GATHER_DEPTH` 2 | runs/gather_depth.rst |
 | Partition utilization | 53% +- 1 | 53.16% (placed) | run 8, 3b08982 |
 | Partition placed setup WNS | >= -50 ps | -48.1 ps | run 8, 3b08982 |
-| Top placed setup WNS | >= -50 ps | -446.6 ps, open: reset and configuration fan-out across the band | run 11, runs/runs.rst |
+| Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, runs/top_placement.rst |
 | SLVT share | <= 35% | 6.1% (placed partition) | run 8, 3b08982 |
 | Scan chains, partition | 8, balanced | 8 x 1,104 flops | floorplan check, bc09d28 |
 
