@@ -19,6 +19,7 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Cells 
 9   pinnacle_ctx 7adeee7      placed      -410.6    -73.8      16.2       8,532    1,303     69.78    top_placement
 10  pinnacle_ctx bc09d28      placed      -545.3    -38.8      1.3        7,868    1,190     69.47    top_placement
 11  pinnacle_ctx 1d3eab0+     placed      -446.6    -35.1      -6.2       7,833    1,180     69.5     top_placement
+12  pinnacle_ctx 7016291      placed      -48.3     -0.13      1.5        8,126    1,236     69.46    top_placement
 === ============ ============ =========== ========= ========== ========== ======== ========= ======== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
