@@ -21,11 +21,11 @@ set core [$::block getCoreArea]
 set die [$::block getDieArea]
 
 # UTILIZATION
-# Standard cells and taps, without fill and decap, plus macros over the core.
+# Standard cells without fill and decap, taps included, plus macros over the core.
 set used 0.0
 foreach inst [$::block getInsts] {
   set master [$inst getMaster]
-  if {[string match -nocase *FILLER* [$master getName]] || [string match -nocase DECAP* [$master getName]]} {
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
@@ -69,25 +69,57 @@ foreach bterm [$::block getBTerms] {
 }
 report [expr {![llength $high_pins]}] routing:pin_layers "[llength $high_pins] signal pins outside M2 to $top_layer [lrange $high_pins 0 4]"
 
-set high_wires 0
+# The routed shapes of a net as {layer xMin yMin xMax yMax}, with the layer empty for a via.
+set ::wire_paths [odb::dbWirePathItr]
+set ::wire_path [odb::dbWirePath]
+set ::wire_path_shape [odb::dbWirePathShape]
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  $::wire_paths begin $wire
+  while {[$::wire_paths getNextPath $::wire_path]} {
+    while {[$::wire_paths getNextShape $::wire_path_shape]} {
+      set shape [$::wire_path_shape cget -shape]
+      set layer [expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}]
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+# Signal wires on M2 to the top layer, grid shapes up to the top supply layer. A partition without
+# a supply layer of its own keeps its grid under its top layer too.
+set supply_layer $top_layer
+regexp {top_supply_layer\s*=\s*"(M[0-9]+)"} $limits -> supply_layer
+set outside_wires {}
 foreach net [$::block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [odb::dbWire_getShapes $wire] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[layer_number [[$shape getTechLayer] getName]] > [layer_number $top_layer]} {
-      incr high_wires
+  foreach shape [wire_shapes $net] {
+    set layer [lindex $shape 0]
+    if {$layer ne "" && ([layer_number $layer] > [layer_number $top_layer] || [layer_number $layer] < 2)} {
+      dict incr outside_wires $layer
     }
   }
 }
-report [expr {$high_wires == 0}] routing:wires "$high_wires signal wire shapes above $top_layer"
+report [expr {![dict size $outside_wires]}] routing:wires "signal wire shapes outside M2 to $top_layer: [expr {[dict size $outside_wires] ? $outside_wires : 0}]"
+
+set high_grid {}
+foreach net [$::block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
+      if {$layer ne "" && [layer_number $layer] > [layer_number $supply_layer]} {
+        dict incr high_grid $layer
+      }
+    }
+  }
+}
+report [expr {![dict size $high_grid]}] routing:grid "grid shapes above $supply_layer: [expr {[dict size $high_grid] ? $high_grid : 0}]"
 
 # MACROS
 # Unrotated or mirrored about the vertical axis, on the placement grid, with the pin edge facing

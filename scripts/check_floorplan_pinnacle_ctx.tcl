@@ -63,12 +63,9 @@ foreach net [$::block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [odb::dbWire_getShapes $wire] {
-      if {[overlaps {*}$keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        incr shapes
-      }
+  foreach shape [wire_shapes $net] {
+    if {[overlaps {*}$keepout {*}[lrange $shape 1 4]]} {
+      incr shapes
     }
   }
 }
@@ -140,6 +137,15 @@ for {set column 0} {$column < 4} {incr column} {
   }
   report [expr {![llength $misplaced]}] pins:scan$column "[llength $misplaced] scan pins not above u_col$column [lrange $misplaced 0 3]"
 }
+
+# The port groups of all columns along the south edge, each column in pipeline order.
+set groups {}
+for {set column 0} {$column < 4} {incr column} {
+  foreach {group prefix} {context ctx row_write rw cdef_read cdef restoration_read lr} {
+    lappend groups column${column}_$group south [list col${column}_${prefix}_*]
+  }
+}
+check_groups $groups
 
 set misplaced {}
 foreach pattern {apb_* core_clk core_rst_n scan_en test_mode scan_in\[32\] scan_in\[33\] scan_out\[32\] scan_out\[33\]} {
