@@ -241,6 +241,14 @@ points on the M9 straps under its pad, with no bump in the keep-out. Each SRAM c
 budget of each rail is shared out as 0.4% inside a partition and 1.6% in the top, since the drops
 of the two levels add.
 
+The bump map follows the M9 straps. Each rail has a column of bumps on every second M9 strap of its
+own, so the columns of one rail are 40 um apart and VDD and VSS columns alternate. The rows are
+spread evenly over the die height, seven of VDD and six of VSS, with the VSS rows halfway between
+the VDD rows, so neighbouring pads are staggered. A pad is 16 um square. M9 is thin, so one feed
+point per bump would overstate the drop, and each pad is modelled as five points 4 um apart along
+its rail's strap under the pad. Sites that would touch the keep-out are left empty. The map is
+generated from the top's grid (``scripts/bump_sources.tcl``) into the top's sign-off configuration.
+
 Budgets
 -------
 
@@ -306,5 +314,35 @@ project cover what the sign-off command does not measure: utilization, keep-out,
 sides and order, macro orientation, the scan chains by simulation, a four-state reset simulation,
 flat timing across both levels, the SLVT share, and the check that no netlist names the withdrawn
 shape.
+
+================= =============================== ============================================ ======================
+Check             Target                          Measures                                     Fails when
+================= =============================== ============================================ ======================
+flat timing       ``check-flat-timing``           worst setup and hold of the top with its     any slack is negative
+                                                  four partition copies, from both levels'
+                                                  final netlists and extracted parasitics,
+                                                  in func and shift, slow and fast corners
+SLVT share        ``check-slvt-LEVEL``            SLVT cells over all standard cells without   over 35%
+                                                  fill, decap and taps
+utilization       ``check-utilization``           partition standard cells without fill and    outside 52% to 54%
+                                                  decap, taps and SRAMs, over the core
+clock tree        ``clock-report-LEVEL``          insertion delay and skew at register and     a clock pin's slew
+                                                  SRAM clock pins, slew at every pin of the    exceeds an SDC
+                                                  tree, per clock, mode and corner             clock-path limit
+floorplan         ``check-floorplan-final-LEVEL`` keep-out, channels, pin sides and order,     any item
+                                                  macro orientation, routing and grid layers
+scan chains       ``scan-shift-LEVEL``            a pattern through every chain of the final   any chain
+                                                  netlist, length and inversion per chain
+four-state reset  ``xcheck``                      control outputs known after reset (Icarus)   any unknown output
+withdrawn shape   ``check-macros``                no netlist names a macro outside the         any other macro
+                                                  release's three shapes
+================= =============================== ============================================ ======================
+
+At the top, a partition's clock pin counts with the maximum clock-tree path of its timing view
+added, since its own registers are not in the top's database. The kit's clock gate disables its
+own arc when its test enable is held at 1, so the flat timing and clock scripts read a copy of its
+Liberty without that condition, and the registers behind the gates are timed in shift. Hold inside
+a partition reads a few ps worse in the flat run than in the partition's own sign-off, so the
+partition keeps that margin.
 
 The RTL is not frozen yet.
