@@ -200,3 +200,13 @@ specification, so each was reviewed like the rows above.
        interface states the usage rule that each column ends its restoration seam reads of a row
        before it offers the seam writes of the next.
      - ``+test=seam`` keeps the rule; the rule is in the integration notes.
+   * - VF3
+     - With ``GATHER_DEPTH`` at 2, a writer that puts two rows in turn at unaligned positions, one
+       beat offered every cycle, gets 40 beats accepted in 352 cycles: the two entries hold the
+       two rows' partly written words, so every beat that opens a word makes an entry leave by
+       read, merge and write.
+     - high
+     - ``GATHER_DEPTH`` is 4, the plan's value. The interface states the throughput rule that
+       holds at that depth; rows written in turn in short runs stay below one beat a cycle.
+     - ``+test=pixel``: five writer patterns on both pixel buffers, with and without reads, timed
+       from the 21st beat.

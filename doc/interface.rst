@@ -130,7 +130,12 @@ other's seam reads behind their held seam writes and never finish. Each column t
 restoration seam reads of a superblock row, on both sides, before it offers the seam writes of the
 next superblock row.
 
-Throughput. With beats offered every cycle and no read, one beat is accepted every cycle.
+Throughput. With beats offered every cycle and no read, one beat is accepted every cycle for beats
+that continue one row, or two rows in turn, in increasing x, once the first word of each row has
+been written. A beat that starts inside a word of a row not yet in the gather buffer first has that
+word read, merged and written. A beat that needs a new entry while every entry holds a partly
+written word waits while one of them leaves the same way, so more rows written in turn in short
+runs are accepted at less than one beat a cycle.
 
 CDEF and restoration read ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 // Tile-column partition with its context, row write and pixel read ports.
 module tile_column #(
-  parameter int GATHER_DEPTH = 2
+  parameter int GATHER_DEPTH = 4
 ) (
   input  logic         ctx_req_valid,
   output logic         ctx_req_ready,

@@ -26,6 +26,10 @@ module pinnacle_ctx_tb;
   localparam int REQUIRED_PIXEL_ACCESSES = 1000;
   localparam int REQUIRED_CTX_UPDATES = 500;
   localparam int WINDOW = 1000;
+  localparam int SUSTAINED_BEATS = 60;
+  localparam int SUSTAINED_START = 20;
+  localparam int MIXED_BEATS = 60;
+  localparam int MIXED_READS = 120;
 
   // A ready may stay high for this many cycles after the reset pin falls: the pin is taken by a
   // two-flop synchronizer, two pipeline stages and the partition's reset register.
@@ -160,6 +164,7 @@ module pinnacle_ctx_tb;
   int           errors;
   bit           checks_on;
   bit           finished;
+  bit           test_mode_request;
 
   // TRAFFIC
   request_t     queue [COLUMNS][PORTS][$];
@@ -417,8 +422,11 @@ module pinnacle_ctx_tb;
   );
 
   assign scan_en = 1'b0;
-  assign test_mode = 1'b0;
   assign scan_in = '0;
+
+  always @(negedge core_clk) begin
+    test_mode <= test_mode_request;
+  end
 
   // REPORTING
   function automatic void fail(string message);
@@ -915,6 +923,9 @@ module pinnacle_ctx_tb;
     ready = {lr_req_ready[column], cdef_req_ready[column], rw_ready[column], ctx_req_ready[column]};
     if (core_reset_holds() && ready != 0) begin
       fail($sformatf("column %0d ready %b while the core reset holds", column, ready));
+    end
+    if (test_mode && core_pin_low && ready != 0) begin
+      fail($sformatf("column %0d ready %b in test mode with the core reset pin low", column, ready));
     end
     if (!config_changing && !core_reset_active() && !cfg_enables[column] && ready != 0) begin
       fail($sformatf("column %0d is disabled but shows ready %b", column, ready));
@@ -2137,8 +2148,83 @@ module pinnacle_ctx_tb;
       end
     endfunction
 
+    // Beat patterns of a deblocking writer, on two CDEF rows for buffer 0 and two stripe rows for
+    // buffer 1: one row at unaligned positions, two rows interleaved at aligned positions, two rows
+    // interleaved in beats of four samples, one row in beats of six, and two rows interleaved at
+    // unaligned positions.
+    static function void sustained_beats(int column, int buffer, int pattern);
+      int first;
+      int second;
+      int code;
+      int x;
+      int count;
+      if (buffer == 0) begin
+        first = (column < 2) ? 1 : 0;
+        second = (column < 2) ? 3 : 2;
+      end else begin
+        first = (column < 2) ? 5 : 4;
+        second = (column < 2) ? 9 : 6;
+      end
+      for (int beat = 0; beat < SUSTAINED_BEATS; beat++) begin
+        code = (beat % 2 == 0) ? first : second;
+        case (pattern)
+          0: begin
+            code = first;
+            x = 5 + 12 * beat;
+            count = 12;
+          end
+          1: begin
+            x = 12 * (beat / 2);
+            count = 12;
+          end
+          2: begin
+            x = 4 * (beat / 2);
+            count = 4;
+          end
+          3: begin
+            code = first;
+            x = 3 + 6 * beat;
+            count = 6;
+          end
+          default: begin
+            x = 7 + 12 * (beat / 2);
+            count = 12;
+          end
+        endcase
+        push_rw(column, code, x, count, beat == SUSTAINED_BEATS - 1, random_samples(), 0, 0,
+                (beat == SUSTAINED_START) ? probe_write(column) : 0);
+      end
+    endfunction
+
+    // Beats on one row of the buffer while reads of the same buffer are offered every cycle: beats
+    // at unaligned positions every cycle, beats of six samples every second cycle, two rows
+    // interleaved at aligned positions, and beats of four samples every second cycle.
+    static function void mixed_traffic(int column, int buffer, int pattern);
+      int first;
+      int second;
+      first = (buffer == 0) ? 1 : 5;
+      second = (buffer == 0) ? 3 : 9;
+      for (int beat = 0; beat < MIXED_BEATS; beat++) begin
+        case (pattern)
+          0: push_rw(column, first, 5 + 12 * beat, 12, 0, random_samples());
+          1: push_rw(column, first, 3 + 6 * beat, 6, 0, random_samples(), 1);
+          2: push_rw(column, (beat % 2 == 0) ? first : second, 12 * (beat / 2), 12, 0, random_samples());
+          default: push_rw(column, first, 4 * beat, 4, 0, random_samples(), 1);
+        endcase
+      end
+      push_rw(column, first, 0, 0, 1, '0);
+      for (int index = 0; index < MIXED_READS; index++) begin
+        if (buffer == 0) push_cdef(column, random_range(0, 3), random_range(0, 1535));
+        else push_lr(column, random_range(0, 7), random_range(0, 1535));
+      end
+    endfunction
+
     static task test_pixel();
       int beats [COLUMNS];
+      string buffer_name [2];
+      int port;
+      longint first;
+      longint last;
       configure(4'hF, 1536, 1535, 1001, 1284);
       set_rsp_ready(100);
 
@@ -2243,6 +2329,62 @@ module pinnacle_ctx_tb;
       end
       wait_idle();
       check_errors("errors of the random pixel traffic");
+
+      // SUSTAINED BEATS
+      // A row that starts inside a word first has that word read, merged and written, so the rate
+      // is taken from a later beat of each pattern on.
+      buffer_name = '{"CDEF", "stripe"};
+      for (int round = 0; round < 2; round++) begin
+        for (int pattern = 0; pattern < 5; pattern++) begin
+          wait_idle();
+          wait_cycles(20);
+          burst_start();
+          clear_probes();
+          for (int column = 0; column < COLUMNS; column++) begin
+            sustained_beats(column, (column + round) % 2, pattern);
+          end
+          wait_idle();
+          for (int column = 0; column < COLUMNS; column++) begin
+            if (burst_last[column][RW] - probe_cycle[probe_write(column)] != SUSTAINED_BEATS - SUSTAINED_START - 1) begin
+              fail($sformatf("column %0d beat pattern %0d on the %s buffer: the last %0d beats offered every cycle took %0d cycles",
+                             column, pattern, buffer_name[(column + round) % 2],
+                             SUSTAINED_BEATS - SUSTAINED_START,
+                             burst_last[column][RW] - probe_cycle[probe_write(column)] + 1));
+            end
+          end
+        end
+      end
+
+      // READS AND WRITES TOGETHER
+      for (int round = 0; round < 2; round++) begin
+        for (int pattern = 0; pattern < 4; pattern++) begin
+          wait_idle();
+          wait_cycles(20);
+          burst_start();
+          for (int column = 0; column < COLUMNS; column++) begin
+            mixed_traffic(column, (column + round) % 2, pattern);
+          end
+          wait_idle();
+          for (int column = 0; column < COLUMNS; column++) begin
+            port = ((column + round) % 2 == 0) ? CDEF : LR;
+            first = (burst_first[column][RW] < burst_first[column][port]) ? burst_first[column][RW] : burst_first[column][port];
+            last = (burst_last[column][RW] > burst_last[column][port]) ? burst_last[column][RW] : burst_last[column][port];
+            if (last - first + 1 > burst_count[column][RW] + burst_count[column][port]) begin
+              fail($sformatf("column %0d traffic pattern %0d on the %s buffer: %0d accesses took %0d cycles",
+                             column, pattern, buffer_name[(column + round) % 2],
+                             burst_count[column][RW] + burst_count[column][port], last - first + 1));
+            end
+          end
+        end
+      end
+
+      settle_quiet();
+      for (int column = 0; column < COLUMNS; column++) begin
+        for (int code = 0; code < 10; code++) begin
+          readback_row(column, code, 96 + 12 * column + code);
+        end
+      end
+      wait_idle();
     endtask
 
     // SEAMS
@@ -2754,6 +2896,37 @@ module pinnacle_ctx_tb;
       end
       wait_idle();
       check_errors("no errors after the last core reset");
+
+      // RESETS IN TEST MODE
+      // The synchronizers are bypassed, so each reset acts at the first edge with its pin low.
+      configure(4'hF, 1536, 1200, 1001, 1536);
+      settle_quiet();
+      test_mode_request = 1;
+      wait_cycles(4);
+      reset_traffic(200, 1);
+      wait_cycles(random_range(40, 120));
+      core_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+      wait_cycles(20);
+      test_mode_request = 0;
+      recover_core_reset("configuration after a core reset in test mode");
+      balance_rows();
+      wait_idle();
+      check_readback_registers();
+      check_rows("rows counted since the core reset in test mode");
+      readback_all(64);
+      wait_idle();
+      test_mode_request = 1;
+      wait_cycles(4);
+      apb_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+      apb_expect(REG_ID, ID_VALUE);
+      apb_expect(REG_CTRL, 32'h0, 32'hF);
+      test_mode_request = 0;
+      recover_apb_reset("defaults after an APB reset in test mode");
+      check_readback_registers();
+      configure(4'hF, 1536, 1200, 1001, 1536);
+      readback_all(96);
+      wait_idle();
+      check_errors("errors after the resets in test mode");
     endtask
 
     // APB RESET ALONE
@@ -3194,6 +3367,7 @@ module pinnacle_ctx_tb;
       core_reset_end = -1;
       core_reset_applied = 0;
       cfg_enables = '0;
+      test_mode_request = 0;
       reg_ctrl = '0;
       for (int port = 0; port < PORTS; port++) begin
         max_latency[port] = 0;
@@ -3286,6 +3460,7 @@ module pinnacle_ctx_tb;
 
   task automatic power_up();
     core_rst_n = 1'b0;
+    test_mode = 1'b0;
     apb_presetn = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;

@@ -20,14 +20,14 @@ run come next.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| CDEF accesses per 1,000 cycles | >= 1000 | 1208 | bench `+test=workload`, 3b08982 |
-| Restoration accesses per 1,000 cycles | >= 1000 | 1304 | bench `+test=workload`, 3b08982 |
+| CDEF accesses per 1,000 cycles | >= 1000 | 1231 | bench `+test=workload`, GATHER_DEPTH 4 commit |
+| Restoration accesses per 1,000 cycles | >= 1000 | 1470 | bench `+test=workload`, GATHER_DEPTH 4 commit |
 | Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload`, 3b08982 |
 | Context read latency (cycles) | <= 5 (plan 4) | 4 | bench, all runs, 3b08982 |
 | CDEF read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 3b08982 |
 | Restoration read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 3b08982 |
 | Mutants caught, all / control | 85% / 70% | passed at both levels | CI `function-*`, bc09d28 |
-| Partition cells (synthesis) | plan 26,000 | 40,024 at `GATHER_DEPTH` 2 | runs/gather_depth.rst |
+| Partition cells (synthesis) | plan 26,000 | 47,947 at `GATHER_DEPTH` 4 | runs/gather_depth.rst |
 | Partition utilization | 53% +- 1 | 53.16% (placed) | run 8, 3b08982 |
 | Partition placed setup WNS | >= -50 ps | -48.1 ps | run 8, 3b08982 |
 | Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, runs/top_placement.rst |
