@@ -30,10 +30,11 @@ $(KIT)/.ready: $(BUILD)/kit/kit.hash
 kit: $(KIT)/.ready
 
 # FLOW
-# orfs runs targets of OpenROAD-flow-scripts for a level, with its results under build/LEVEL.
+# orfs runs targets of OpenROAD-flow-scripts for a level, with its results under build/LEVEL, on
+# NUM_CORES threads unless a third argument gives another count.
 define orfs
 $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-  FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(KIT) NUM_CORES=$(NUM_CORES) PROJECT_DIR=$(PROJECT) \
+  FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(KIT) NUM_CORES=$(if $(3),$(3),$(NUM_CORES)) PROJECT_DIR=$(PROJECT) \
   DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(PROJECT)/$(BUILD)/$(1) \
   RESULTS_DIR=$(PROJECT)/$(BUILD)/$(1)/results LOG_DIR=$(PROJECT)/$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(PROJECT)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(PROJECT)/$(BUILD)/$(1)/objects \
@@ -97,30 +98,217 @@ check-floorplan-$(1): $$($(1)_RESULTS)/3_place.odb
 	  CHECK_ODB=$(PROJECT)/$$($(1)_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=check_floorplan)
 endef
 
+# BACK END
+# Stages after placement: the clock tree with its timing repair, global routing with repair and
+# antenna repair, detailed routing with fill, a timing ECO on the routed database, and the final
+# database with its GDS, extracted parasitics and the timing at each corner. They run on
+# BACKEND_CORES threads. A stage's stamp holds the previous stage's stamp and its own settings
+# and hooks.
+# $(1) level
+BACKEND_CORES := 8
+# The timing ECO repairs a routed database with at most this many failing endpoints.
+ECO_MAX_ENDPOINTS := 50
+
+define backend_rules
+$$($(1)_DIR)/cts.hash: $$($(1)_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/place.hash flow/$(1)/cts.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl \
+	  constraints/$(1).sdc
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/cts.hash
+	$$(call orfs,$(1),do-cts,$(BACKEND_CORES))
+
+$$($(1)_DIR)/grt.hash: $$($(1)_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/cts.hash flow/$(1)/route.mk flow/scripts/pre_global_route.tcl \
+	  flow/scripts/global_route.tcl flow/scripts/stage_figures.tcl
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/grt.hash
+	$$(call orfs,$(1),do-5_1_grt,$(BACKEND_CORES))
+
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell,$(BACKEND_CORES))
+
+# The timing ECO times the routed database from its extraction and repairs what is left, and its
+# result is the routed database that the final stage takes.
+$$($(1)_DIR)/eco.hash: $$($(1)_RESULTS)/5_3_fillcell.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/grt.hash flow/scripts/eco.tcl constraints/$(1).sdc -s $(ECO_MAX_ENDPOINTS)
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/eco.hash
+	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl ECO_SOURCE=5_3_fillcell ECO_RESULT=5_route \
+	  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$(call orfs,$(1),do-finish,$(BACKEND_CORES))
+	$$(call orfs,$(1),do-gds)
+
+$$($(1)_RESULTS)/6_final.gds $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef: $$($(1)_RESULTS)/6_final.odb
+	@test -f $$@
+
+# Timing at each corner from the extracted parasitics, area, wire length and the router's counts,
+# with a row in route_runs.tsv.
+$$($(1)_DIR)/final.hash: $$($(1)_RESULTS)/6_final.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/eco.hash flow/scripts/final_report.tcl flow/scripts/stage_figures.tcl \
+	  constraints/$(1).sdc
+
+$$($(1)_DIR)/reports/6_final_summary.txt: $$($(1)_DIR)/final.hash
+	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/scripts/final_report.tcl REPORT_STAGE=6_final \
+	  RUN_LOG_NAME_STEM=report_6_final,$(BACKEND_CORES))
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+route-$(1): $$($(1)_RESULTS)/5_3_fillcell.odb
+eco-$(1): $$($(1)_RESULTS)/5_route.odb
+final-$(1): $$($(1)_DIR)/reports/6_final_summary.txt
+endef
+
 # TILE COLUMN
 $(eval $(call level_rules,tile_column,))
+$(eval $(call backend_rules,tile_column))
 
-# Timing views of the placed partition, written one corner a session.
+# Timing views of the partition, written one corner a session, from the final database with its
+# extracted parasitics. CI's top flow takes them from the placed partition instead
+# (PARTITION_VIEW_STAGE=3_place), so that it does not route the partition.
 TC_VIEWS := $(BUILD)/tile_column/abstract
+PARTITION_VIEW_STAGE := 6_final
+TC_VIEW_STAMP := $(BUILD)/tile_column/$(if $(filter 3_place,$(PARTITION_VIEW_STAGE)),place,eco).hash
 
-$(BUILD)/tile_column/views.hash: $(tile_column_RESULTS)/3_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/tile_column/place.hash flow/scripts/write_views.tcl constraints/tile_column.sdc
+$(BUILD)/tile_column/views.hash: $(tile_column_RESULTS)/$(PARTITION_VIEW_STAGE).odb $(TC_VIEW_STAMP) FORCE
+	@$(STAMP) $@ $(TC_VIEW_STAMP) flow/scripts/write_views.tcl constraints/tile_column.sdc \
+	  -s $(PARTITION_VIEW_STAGE)
 
 $(TC_VIEWS)/tile_column.lef: $(BUILD)/tile_column/views.hash
 	$(call orfs,tile_column,run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl CORNERS=slow \
-	  VIEW_SOURCE=3_place VIEW_DIR=$(PROJECT)/$(TC_VIEWS) RUN_LOG_NAME_STEM=views_slow)
+	  VIEW_SOURCE=$(PARTITION_VIEW_STAGE) VIEW_DIR=$(PROJECT)/$(TC_VIEWS) RUN_LOG_NAME_STEM=views_slow)
 	$(call orfs,tile_column,run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl CORNERS=fast \
-	  VIEW_SOURCE=3_place VIEW_DIR=$(PROJECT)/$(TC_VIEWS) RUN_LOG_NAME_STEM=views_fast)
+	  VIEW_SOURCE=$(PARTITION_VIEW_STAGE) VIEW_DIR=$(PROJECT)/$(TC_VIEWS) RUN_LOG_NAME_STEM=views_fast)
 	$(call orfs,tile_column,run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl CORNERS=typical \
-	  VIEW_SOURCE=3_place VIEW_DIR=$(PROJECT)/$(TC_VIEWS) RUN_LOG_NAME_STEM=views_typical)
+	  VIEW_SOURCE=$(PARTITION_VIEW_STAGE) VIEW_DIR=$(PROJECT)/$(TC_VIEWS) RUN_LOG_NAME_STEM=views_typical)
 
 $(TC_VIEWS)/tile_column_slow.lib $(TC_VIEWS)/tile_column_fast.lib $(TC_VIEWS)/tile_column_typical.lib: $(TC_VIEWS)/tile_column.lef
 	@test -f $@
 
 views-tile_column: $(TC_VIEWS)/tile_column.lef
 
+# Hand-off of the partition beside its views: GDS, netlist, parasitics and constraints. The kit
+# has one set of extraction rules, so the slow and fast parasitics are the same extraction.
+TC_HANDOFF := $(BUILD)/tile_column/handoff
+TC_FINAL := $(addprefix $(tile_column_RESULTS)/6_final.,gds v spef)
+
+$(TC_HANDOFF)/tile_column.gds: $(TC_FINAL) $(tile_column_DIR)/reports/6_final_summary.txt $(TC_VIEWS)/tile_column.lef \
+  constraints/tile_column.sdc constraints/tile_column_func.sdc constraints/tile_column_shift.sdc
+	mkdir -p $(TC_HANDOFF)
+	cp $(tile_column_RESULTS)/6_final.v $(TC_HANDOFF)/tile_column.v
+	cp $(tile_column_RESULTS)/6_final.spef $(TC_HANDOFF)/tile_column_slow.spef
+	cp $(tile_column_RESULTS)/6_final.spef $(TC_HANDOFF)/tile_column_fast.spef
+	cp constraints/tile_column.sdc constraints/tile_column_func.sdc constraints/tile_column_shift.sdc $(TC_HANDOFF)
+	cp $(TC_VIEWS)/tile_column.lef $(addprefix $(TC_VIEWS)/tile_column_,slow.lib typical.lib fast.lib) $(TC_HANDOFF)
+	cp $(tile_column_RESULTS)/6_final.gds $@
+
+.PHONY: handoff-tile_column
+handoff-tile_column: $(TC_HANDOFF)/tile_column.gds
+
 # TOP
 $(eval $(call level_rules,pinnacle_ctx,$(addprefix $(TC_VIEWS)/,tile_column.lef tile_column_slow.lib tile_column_fast.lib)))
+$(eval $(call backend_rules,pinnacle_ctx))
+
+# Hand-off of the top: GDS, netlist, parasitics, constraints and its abstract.
+TOP_HANDOFF := $(BUILD)/pinnacle_ctx/handoff
+TOP_FINAL := $(addprefix $(pinnacle_ctx_RESULTS)/6_final.,gds v spef)
+
+$(TOP_HANDOFF)/pinnacle_ctx.gds: $(TOP_FINAL) constraints/pinnacle_ctx.sdc constraints/pinnacle_ctx_func.sdc \
+  constraints/pinnacle_ctx_shift.sdc
+	mkdir -p $(TOP_HANDOFF)
+	cp $(pinnacle_ctx_RESULTS)/6_final.v $(TOP_HANDOFF)/pinnacle_ctx.v
+	cp $(pinnacle_ctx_RESULTS)/6_final.spef $(TOP_HANDOFF)/pinnacle_ctx.spef
+	cp constraints/pinnacle_ctx.sdc constraints/pinnacle_ctx_func.sdc constraints/pinnacle_ctx_shift.sdc $(TOP_HANDOFF)
+	cp $(pinnacle_ctx_RESULTS)/6_final.gds $@
+
+.PHONY: handoff-pinnacle_ctx handoff
+handoff-pinnacle_ctx: $(TOP_HANDOFF)/pinnacle_ctx.gds
+handoff: handoff-tile_column handoff-pinnacle_ctx
+
+# OWN SIGN-OFF CHECKS
+# What the sign-off command does not measure, on the final databases and on the netlists and
+# parasitics of the sign-off runs. Each check runs on CHECK_CORES threads and fails on a miss.
+CHECK_CORES := 2
+SIGNOFF_OUT := $(BUILD)/signoff
+FINAL_STAGE := 6_final
+CLOCK_PARASITICS = $(PROJECT)/$($*_RESULTS)/$(FINAL_STAGE).spef
+
+.PHONY: check-flat-timing check-utilization bump-sources
+.PHONY: $(foreach level,tile_column pinnacle_ctx,check-slvt-$(level) clock-report-$(level) check-floorplan-final-$(level) scan-shift-$(level))
+
+check-slvt-tile_column clock-report-tile_column check-floorplan-final-tile_column check-utilization: \
+  $(tile_column_RESULTS)/$(FINAL_STAGE).odb
+check-slvt-pinnacle_ctx clock-report-pinnacle_ctx check-floorplan-final-pinnacle_ctx bump-sources: \
+  $(pinnacle_ctx_RESULTS)/$(FINAL_STAGE).odb
+
+# Flat timing of the top with its four partition copies, one sta session a mode and corner.
+check-flat-timing:
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(call orfs,pinnacle_ctx,run OPENROAD_EXE=$$(command -v sta) RUN_SCRIPT=$(PROJECT)/scripts/flat_timing.tcl \
+	    FLAT_TOP=$(PROJECT)/$(SIGNOFF_OUT)/pinnacle_ctx FLAT_PARTITION=$(PROJECT)/$(SIGNOFF_OUT)/tile_column \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner RUN_LOG_NAME_STEM=flat_timing_$${mode}_$$corner,$(CHECK_CORES)) || status=1; \
+	done; done; \
+	exit $$status
+
+check-slvt-tile_column check-slvt-pinnacle_ctx: check-slvt-%:
+	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/scripts/check_slvt.tcl \
+	  SLVT_INPUT=$(PROJECT)/$($*_RESULTS)/$(FINAL_STAGE).odb RUN_LOG_NAME_STEM=check_slvt,$(CHECK_CORES))
+
+check-utilization:
+	$(call orfs,tile_column,run RUN_SCRIPT=$(PROJECT)/scripts/check_utilization.tcl \
+	  UTILIZATION_ODB=$(PROJECT)/$(tile_column_RESULTS)/$(FINAL_STAGE).odb RUN_LOG_NAME_STEM=check_utilization,$(CHECK_CORES))
+
+# Insertion delay, skew and clock-path slew, one session a mode and corner. The kit has one set of
+# extraction rules, so both corners read the flow's one SPEF.
+clock-report-tile_column clock-report-pinnacle_ctx: clock-report-%:
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/scripts/clock_report.tcl \
+	    CLOCK_ODB=$(PROJECT)/$($*_RESULTS)/$(FINAL_STAGE).odb CLOCK_SPEF=$(CLOCK_PARASITICS) \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner,$(CHECK_CORES)) || status=1; \
+	done; done; \
+	exit $$status
+
+check-floorplan-final-tile_column check-floorplan-final-pinnacle_ctx: check-floorplan-final-%:
+	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
+	  CHECK_ODB=$(PROJECT)/$($*_RESULTS)/$(FINAL_STAGE).odb RUN_LOG_NAME_STEM=check_floorplan_final,$(CHECK_CORES))
+
+# Bump feed points for the top's static drop, from its grid. The committed copy in the top's
+# sign-off configuration must equal the generated one.
+bump-sources: $(pinnacle_ctx_RESULTS)/2_floorplan.odb
+	BUMP_ODB=$< BUMP_TOML=$(BUILD)/checks/pinnacle_ctx_bumps.toml \
+	  openroad -exit -no_init -no_splash -threads $(CHECK_CORES) scripts/bump_sources.tcl
+	diff -q $(BUILD)/checks/pinnacle_ctx_bumps.toml signoff/pinnacle_ctx_bumps.toml
+
+# SCAN SHIFT
+# A pattern through every chain of the final netlist of a level.
+scan-shift-tile_column: $(KIT)/.ready $(tile_column_RESULTS)/$(FINAL_STAGE).odb
+	scripts/scan_shift.sh tile_column $(FINAL_STAGE)
+
+scan-shift-pinnacle_ctx: $(KIT)/.ready $(tile_column_RESULTS)/$(FINAL_STAGE).odb $(pinnacle_ctx_RESULTS)/$(FINAL_STAGE).odb
+	scripts/scan_shift.sh pinnacle_ctx $(FINAL_STAGE)
+
+# SIGN-OFF
+# Every level from this checkout to GDS, the sign-off command on each (the partition first, into
+# build/signoff/tile_column where the top's run finds it), then the project's own checks. A miss
+# of any of them fails the target after all have run.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final-tile_column handoff-tile_column
+	$(MAKE) --no-print-directory final-pinnacle_ctx handoff-pinnacle_ctx
+	status=0; \
+	signoff run signoff/tile_column.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pinnacle_ctx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check-flat-timing check-slvt-tile_column check-slvt-pinnacle_ctx check-utilization \
+	  clock-report-tile_column clock-report-pinnacle_ctx check-floorplan-final-tile_column \
+	  check-floorplan-final-pinnacle_ctx bump-sources scan-shift-tile_column scan-shift-pinnacle_ctx \
+	  xcheck check-macros; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # CHECKS
 check-macros: $(tile_column_RESULTS)/1_2_yosys.v
@@ -161,7 +349,7 @@ ci:
 .PHONY: ci-flow
 ci-flow: xcheck
 	$(MAKE) --no-print-directory early-tile_column check-floorplan-tile_column
-	$(MAKE) --no-print-directory early-pinnacle_ctx check-macros
+	$(MAKE) --no-print-directory early-pinnacle_ctx check-macros PARTITION_VIEW_STAGE=3_place
 
 # LAYOUT PICTURE
 # The README's picture of the placed top. The GUI needs a display, which xvfb-run provides.

@@ -31,9 +31,25 @@ foreach inst [$::block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+# The target holds for the routed partition. A placed one must leave room for the growth to
+# routing that the core was sized for (ROUTED_GROWTH), so it lies between the target over that
+# growth and the target.
 if {[info exists ::env(TARGET_UTILIZATION)]} {
   set target $::env(TARGET_UTILIZATION)
-  report [expr {abs($utilization - $target) <= 1.0}] utilization [format "%.2f%% against %s%% within a point" $utilization $target]
+  set routed 0
+  foreach net [$::block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    report [expr {abs($utilization - $target) <= 1.0}] utilization [format "%.2f%% against %s%% within a point" $utilization $target]
+  } else {
+    set lowest [expr {$target / $::env(ROUTED_GROWTH)}]
+    report [expr {$utilization >= $lowest && $utilization <= $target + 1.0}] utilization \
+      [format "%.2f%% placed, against %.1f%% to %.1f%% before the growth to routing" $utilization $lowest [expr {$target + 1.0}]]
+  }
 } else {
   puts [format "     %-28s %.2f%%, no target at this level" utilization $utilization]
 }

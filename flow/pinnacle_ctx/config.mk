@@ -33,3 +33,5 @@ export MAX_ROUTING_LAYER = M7
 include $(FLOW_DIR)/pinnacle_ctx/synth.mk
 include $(FLOW_DIR)/pinnacle_ctx/floorplan.mk
 include $(FLOW_DIR)/pinnacle_ctx/place.mk
+include $(FLOW_DIR)/pinnacle_ctx/cts.mk
+include $(FLOW_DIR)/pinnacle_ctx/route.mk

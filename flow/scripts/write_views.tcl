@@ -1,7 +1,9 @@
 # PARTITION VIEWS
 # Run through the flow's 'run' target once for each corner, with CORNERS naming that corner only:
 # with several corners loaded, every view gets the slow corner's clock to output. VIEW_SOURCE is
-# the database, VIEW_DIR the folder for the LEF and Liberty views.
+# the database, VIEW_DIR the folder for the LEF and Liberty views. A routed database is read with
+# its extracted parasitics (VIEW_SOURCE.spef) and its built tree, a placed one with placement
+# estimates and ideal clocks.
 source $::env(SCRIPTS_DIR)/load.tcl
 set view_corner $::env(CORNERS)
 if {[llength $view_corner] != 1} {
@@ -10,14 +12,25 @@ if {[llength $view_corner] != 1} {
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+set routed [file exists $spef]
+if {$routed} {
+  read_spef $spef
+  set ::clock_tree_built 1
+}
 
 # The views take the functional mode without the input driver, which write_timing_model would
 # count into every arc.
 set sdc_mode func
 set partition_view 1
 source $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The top balances its tree against the latency inside the view.
 set_clock_latency -source 0 [all_clocks]

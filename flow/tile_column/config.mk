@@ -33,3 +33,5 @@ export MAX_ROUTING_LAYER = M6
 include $(FLOW_DIR)/tile_column/synth.mk
 include $(FLOW_DIR)/tile_column/floorplan.mk
 include $(FLOW_DIR)/tile_column/place.mk
+include $(FLOW_DIR)/tile_column/cts.mk
+include $(FLOW_DIR)/tile_column/route.mk

@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AREA
-set placed_area [expr {($cell_area + $scan_area) * $::env(PLACE_GROWTH)}]
-set ::core_area [expr {($placed_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]
+set routed_area [expr {($cell_area + $scan_area) * $::env(ROUTED_GROWTH)}]
+set ::core_area [expr {($routed_area + $macro_area) / ($::env(TARGET_UTILIZATION) / 100.0)}]
 set core_area $::core_area
 
 # CORE HEIGHT
@@ -83,7 +83,7 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "core_size: cells %.1f um2, scan %.1f um2, placed estimate %.1f um2, macros %.1f um2" \
-  $cell_area $scan_area $placed_area $macro_area]
+puts [format "core_size: cells %.1f um2, scan %.1f um2, routed estimate %.1f um2, macros %.1f um2" \
+  $cell_area $scan_area $routed_area $macro_area]
 puts [format "core_size: core %.3f x %.3f um (%.0f um2), stack height %.1f um, die %s" \
   $core_width $core_height [expr {$core_width * $core_height}] $stack_height $::env(DIE_AREA)]

@@ -1,9 +1,12 @@
 # CORE SIZE
-# The core is sized from the synthesized netlist by the floorplan hook. Cell area grows by the
-# scan flops (counted exactly) and then by the repair buffers up to placement (PLACE_GROWTH).
+# The core is sized from the synthesized netlist by the floorplan hook, for the utilization of the
+# routed partition. Cell area grows by the scan flops (counted exactly) and then by the taps, the
+# clock tree and the repair and hold buffers up to routing (ROUTED_GROWTH). The growth is measured
+# on a routed partition: cells with taps, without fill and decap, over the synthesized cells with
+# their scan flops (see the run records).
 export TARGET_UTILIZATION = 53
 export CORE_MARGIN = 1.08
-export PLACE_GROWTH = 1.06
+export ROUTED_GROWTH = 1.25
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/tile_column/core_size.tcl
 
 # Outline of the top, which sets the partition's aspect: a 3:1 die, a 5 um south strip, a 30 um

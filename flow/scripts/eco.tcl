@@ -1,0 +1,105 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Run through the flow's 'run' target on ECO_SOURCE (the routed and filled database), writing
+# ECO_RESULT. The database is extracted and timed at each corner as sign-off times it. It is
+# written unchanged when it has no setup or hold miss, and also when more endpoints than
+# ECO_MAX_ENDPOINTS miss, since that many misses need a change before routing and an ECO would
+# reroute much of the block. Otherwise repair_timing works on it, only the nets whose pins changed
+# or moved are routed again, and fill and supplies are put back.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set result $::env(RESULTS_DIR)/$::env(ECO_RESULT)
+
+# PARASITICS AND CONSTRAINTS
+# The output loads are set before the budgets are measured, and the parasitics are read again
+# after them, since a load set after a timing update is not timed until then.
+set spef $::env(RESULTS_DIR)/$::env(ECO_SOURCE).spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+if {$misses == 0 || $misses > $::env(ECO_MAX_ENDPOINTS)} {
+  puts "eco: $misses endpoints miss setup or hold, the database is written unchanged"
+  write_db $result.odb
+  write_sdc -no_timestamp $result.sdc
+  return
+}
+puts "eco: $misses endpoints miss setup or hold"
+
+# PIN PLACES BEFORE THE REPAIR
+# A net's signature holds each pin with its cell's master, place and orientation.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# ROUTING OF THE CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $result.odb
+write_sdc -no_timestamp $result.sdc

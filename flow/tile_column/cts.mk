@@ -1,0 +1,17 @@
+# CLOCK TREE
+# The hooks take the SRAM clock pins off the net before the tree and feed them from its leaves
+# after it. A BUFx12 tree in LVT (the first Vt) on an M5 wire estimate.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export CLOCK_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Each SRAM's own clock buffer stands this far (um) out from the clock pin's edge, past the halo.
+export MACRO_CLOCK_BUFFER_GAP = 3
+
+# TIMING REPAIR AFTER THE TREE
+# The hook after the tree reads the constraints again, with the port budgets taken from the built
+# tree, and repairs setup and hold at both corners. Hold keeps 10 ps for the top, where a block's
+# hold reads a few ps worse than alone.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
