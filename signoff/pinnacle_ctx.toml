@@ -1,4 +1,4 @@
-include = "signoff/pinnacle_ctx.limits.toml"
+include = ["signoff/pinnacle_ctx.limits.toml", "signoff/pinnacle_ctx_bumps.toml"]
 design = "designs/pinnacle_ctx.json"
 patience = 3
 

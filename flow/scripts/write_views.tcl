@@ -14,8 +14,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 set routed [file exists $spef]
+# A globally routed database has its tree, so its views can carry the clock latency before the
+# detailed route exists, which lets the top start its tree early.
+set global_routed [string match 5_1_grt* $::env(VIEW_SOURCE)]
 if {$routed} {
   read_spef $spef
+}
+if {$routed || $global_routed} {
   set ::clock_tree_built 1
 }
 
@@ -27,6 +32,10 @@ source $::env(SDC_FILE)
 if {$routed} {
   set_propagated_clock [all_clocks]
   read_spef $spef
+} elseif {$global_routed} {
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
