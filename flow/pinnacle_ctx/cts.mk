@@ -12,3 +12,7 @@ export MACRO_CLOCK_BUFFER_GAP = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# The top has about 8,000 cells, and each seam SRAM write-data pin needs a chain of hold buffers
+# against the partitions' earliest outputs, more than the repair's default share of 20%.
+export MAX_BUFFER_PERCENT = 100

@@ -1,4 +1,9 @@
 # GLOBAL ROUTE
+# The strip under each column's context port holds its 534 pins, the partition's pins and the
+# port and hold buffers, and the platform's reserve of 25% a layer left an overflow of 450 there
+# (run 17). Global routing holds back 10%.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+export GRT_LAYER_ADJUSTMENT = 0.10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

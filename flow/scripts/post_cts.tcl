@@ -136,7 +136,12 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# A small level can need more hold buffers than the repair's default share of its instances.
+set buffer_share {}
+if {[info exists ::env(MAX_BUFFER_PERCENT)]} {
+  set buffer_share [list -max_buffer_percent $::env(MAX_BUFFER_PERCENT)]
+}
+repair_timing_helper {*}$buffer_share
 detailed_placement
 check_placement -verbose
 
