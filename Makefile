@@ -352,9 +352,9 @@ ci-flow: xcheck
 	$(MAKE) --no-print-directory early-pinnacle_ctx check-macros PARTITION_VIEW_STAGE=3_place
 
 # LAYOUT PICTURE
-# The README's picture of the placed top. The GUI needs a display, which xvfb-run provides.
-doc/pinnacle_ctx_placed.png: $(pinnacle_ctx_RESULTS)/3_place.odb scripts/layout_image.tcl
+# The README's picture of the routed top. The GUI needs a display, which xvfb-run provides.
+doc/pinnacle_ctx_routed.png: $(pinnacle_ctx_RESULTS)/6_final.odb scripts/layout_image.tcl
 	IMAGE_ODB=$< IMAGE_PNG=$(PROJECT)/$@ IMAGE_WIDTH=900 xvfb-run -a openroad -no_init -gui -exit scripts/layout_image.tcl
 
 .PHONY: image
-image: doc/pinnacle_ctx_placed.png
+image: doc/pinnacle_ctx_routed.png

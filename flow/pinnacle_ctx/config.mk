@@ -20,6 +20,8 @@ export CORNERS = slow fast
 export PARTITION_VIEWS = $(PROJECT_DIR)/build/tile_column/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PARTITION_VIEWS)/tile_column.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PARTITION_VIEWS)/tile_column_slow.lib
+# The GDS merge takes the routed partition's layout. The SRAMs have no layout in the kit.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/tile_column/results/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                         $(PARTITION_VIEWS)/tile_column_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \

@@ -37,7 +37,7 @@ if {$misses == 0 || $misses > $::env(ECO_MAX_ENDPOINTS)} {
   puts "eco: $misses endpoints miss setup or hold, the database is written unchanged"
   write_db $result.odb
   write_sdc -no_timestamp $result.sdc
-  return
+  exit 0
 }
 puts "eco: $misses endpoints miss setup or hold"
 

@@ -7,7 +7,7 @@ file, the seam buffers of the three tile-column boundaries and the superblock-ro
 built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on the memory release that withdraws the 256x128
 SRAM: each former 256x128 is two `fakeram_256x64` at one address, twelve per partition.
 
-![Placed top](doc/pinnacle_ctx_placed.png)
+![Routed top](doc/pinnacle_ctx_routed.png)
 
 The placed top: four partitions with 12 um channels, the seam SRAM pairs above the channels, the
 north-east keep-out and the empty east sixth below it (`make image`, from the placed database).
