@@ -345,4 +345,6 @@ Liberty without that condition, and the registers behind the gates are timed in 
 a partition reads a few ps worse in the flat run than in the partition's own sign-off, so the
 partition keeps that margin.
 
-The RTL is not frozen yet.
+The RTL is not frozen yet. The first routed partition calls for three changes before the freeze: a
+register between the gather merge and the SRAM write data, clock-gate enables taken from registers,
+and shorter response-data paths to the pins (see the run records of the partition's back end).

@@ -130,6 +130,32 @@ the SRAM write data (the write has no latency bound, but the forwarding then has
 register), and gate enables taken from registers. For the second we will try a write-data buffer
 for each SRAM group and the response multiplexer placed near the pins.
 
+Run 16: detailed routing
+------------------------
+
+Run 16 took run 14's clock tree and routed it with the 15% reserve and without the repair at
+global routing (``SKIP_INCREMENTAL_REPAIR``), which in run 15 had cost 45 minutes and left the
+stage no better. Global routing ended without overflow at -155.1 ps (slow) and -47.5 ps of hold
+(fast) on global-route parasitics. Detailed routing took 1 h 58 min on six threads and 26 GB, in
+nine passes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 28010.
+   [INFO DRT-0199]   Number of violations = 5547.
+   [INFO DRT-0199]   Number of violations = 4450.
+   [INFO DRT-0199]   Number of violations = 294.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The final database reads -186.3 ps of setup and -40.5 ns of TNS at the slow corner on the flow's
+extraction, at 52.58% utilization (cells with taps 8,629 um2, SRAMs 9,983 um2, core 35,394 um2),
+inside the 53% target. The die is 156.4 x 231.7 um. The worst paths are the ones run 15 named:
+the gather mask into the stripe SRAMs' write data, and the response data of the context and read
+ports. The ECO stage was not run on this database, because the timing misses need the RTL change
+above and not a repair of a few endpoints. The sign-off run on it is summarized in the sign-off
+record.
+
 Not checked
 -----------
 

@@ -23,6 +23,9 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Cells 
 13  tile_column  d845040+ (2) clock tree  -78.4     -2.24      7.2        58,062   7,905     57.66    14,583    -     partition_route
 14  tile_column  a511137+ (4) clock tree  -68.4     -3.09      9.4        61,989   8,629     52.58    322       -     partition_route
 15  tile_column  a511137+ (4) global rt.  -198.0    -18.52     -10.7      65,986   8,969     53.54    0         -     partition_route
+16  tile_column  a511137+ (4) routed      -186.3    -40.48     -45.8      61,989   8,629     52.58    0         0     partition_route
+17  pinnacle_ctx 5a88870+     global rt.  -         -          -          -        -         -        450       -     top_route
+18  pinnacle_ctx 5a88870+     routed      -233.9    -8.23      -16.9      13,193   1,694     70.45    0         0     top_route
 === ============ ============ =========== ========= ========== ========== ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it

@@ -9,36 +9,59 @@ SRAM: each former 256x128 is two `fakeram_256x64` at one address, twelve per par
 
 ![Routed top](doc/pinnacle_ctx_routed.png)
 
-The placed top: four partitions with 12 um channels, the seam SRAM pairs above the channels, the
-north-east keep-out and the empty east sixth below it (`make image`, from the placed database).
+The routed top (`make image`): four partitions with 12 um channels, the top's logic and the seam
+SRAM pairs in the band above them, the north-east keep-out and the empty east sixth below it.
 
 ## State
 
-The design is at the trial-netlist stage: full RTL, bench, constraints and both levels placed. It
-is **not signed off**, and the RTL is not frozen. Routing, clock trees, GDS and the whole sign-off
-run come next.
+The design is in its first full pass. Both levels are routed to GDS without router violations, and
+a full sign-off run of each has been made. Neither level is signed off, and the RTL is **not
+frozen**: the routed partition misses setup by 186 ps, and the runs call for RTL changes first
+(a register between the gather merge and the SRAM write data, clock-gate enables from registers,
+the response-data paths to the pins), which then need a second pass. Every miss stands in
+`signoff/pending` with its figure.
+
+Figures below come from the commits named. The routed partition (run 16) is the RTL of a511137
+with the back-end settings of 5a88870; the routed top (run 18) is 5a88870 with the settings of the
+commits after it up to this README's, and its tree was built against the views of the globally
+routed partition. The SRAMs' timing views are typical only, so every timing figure is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| CDEF accesses per 1,000 cycles | >= 1000 | 1231 | bench `+test=workload`, GATHER_DEPTH 4 commit |
-| Restoration accesses per 1,000 cycles | >= 1000 | 1470 | bench `+test=workload`, GATHER_DEPTH 4 commit |
-| Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload`, 3b08982 |
-| Context read latency (cycles) | <= 5 (plan 4) | 4 | bench, all runs, 3b08982 |
-| CDEF read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 3b08982 |
-| Restoration read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 3b08982 |
-| Mutants caught, all / control | 85% / 70% | passed at both levels | CI `function-*`, bc09d28 |
-| Partition cells (synthesis) | plan 26,000 | 47,947 at `GATHER_DEPTH` 4 | runs/gather_depth.rst |
-| Partition utilization | 53% +- 1 | 53.16% (placed) | run 8, 3b08982 |
-| Partition placed setup WNS | >= -50 ps | -48.1 ps | run 8, 3b08982 |
-| Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, runs/top_placement.rst |
-| SLVT share | <= 35% | 6.1% (placed partition) | run 8, 3b08982 |
-| Scan chains, partition | 8, balanced | 8 x 1,104 flops | floorplan check, bc09d28 |
+| CDEF accesses per 1,000 cycles | >= 1000 | 1231 | bench `+test=workload`, a511137 |
+| Restoration accesses per 1,000 cycles | >= 1000 | 1470 | bench `+test=workload`, a511137 |
+| Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload`, a511137 |
+| Context read latency (cycles) | <= 5 (plan 4) | 4 | bench, all runs, a511137 |
+| CDEF read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, a511137 |
+| Restoration read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, a511137 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | passed at both levels | CI `function-*`, a511137 |
+| Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | sign-off `coverage`, a511137 |
+| Partition cells (synthesis) | plan 26,000 | 47,947 at `GATHER_DEPTH` 4 (open) | runs/gather_depth.rst |
+| Partition utilization (routed) | 53% +- 1 | 52.58% | run 16, `check-utilization` |
+| Partition die | plan about 140 x 205 um core | 156.4 x 231.7 um | run 16 |
+| Top die | 3:1 | 800.3 x 266.8 um | run 18 |
+| Partition setup WNS, slow, routed | >= 0 | -186.3 ps (open) | run 16, sign-off `slack` |
+| Partition hold WNS, fast, routed | >= 0 | -45.8 ps (open) | run 16, sign-off `slack` |
+| Top setup WNS, slow, routed | >= 0 | -266.8 ps (open, the partitions' own input paths) | run 18, sign-off `slack` |
+| Flat timing, setup / hold | >= 0 | -181.0 ps / -73.2 ps (open) | `check-flat-timing`, runs 16 and 18 |
+| Top hold WNS, routed | >= 0 | -55.6 ps at SS, -41.9 ps at FF (open) | run 18, sign-off `slack` |
+| Static IR drop, partition | <= 0.4% | 0.99% VDD, 0.79% VSS (open) | run 16, sign-off `ir` |
+| Static IR drop, top, from the bump map | <= 1.6% | 2.29% VDD, 2.46% VSS (open) | run 18, sign-off `ir` |
+| Partition insertion delay and skew | - | 317-455 ps, 137 ps at SS; 205-301 ps, 96 ps at FF | run 16, `clock-report-tile_column` |
+| Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, 7016291 |
+| Router violations | 0 | 0 at both levels | runs 16 and 18 |
+| SLVT share | <= 35% | 8.97% partition, 6.61% top | `check-slvt-*`, runs 16 and 18 |
+| Scan chains | 8 a partition, 2 in the top | 8 x 1,188, 722 and 211 flops, shifted through on the final netlists | `scan-shift-*`, runs 16 and 18 |
 
-Figures from placement come from ideal clocks and placement parasitics. Nothing here rests on a
-routed database, and the SRAMs' timing views are typical-only, so every timing figure is an
-estimate.
+The first complete runs of the sign-off command are summarized in `runs/signoff_first.rst`. At the
+partition, the bench, gate-level simulation on both netlists, coverage, mutants, equivalence,
+placement, grid, routing, DRC and LVS pass, and slack, clocks, electrical, IR drop and the record
+fail. Flat timing of the top with its four partitions (`make check-flat-timing`) reads -181.0 ps of
+setup and -73.2 ps of hold. The floorplan, utilization, SLVT and scan checks pass on the final
+layouts.
 
-Open items are listed in `signoff/pending` and in the run table `runs/runs.rst`.
+Open items are listed in `signoff/pending`, and the runs in `runs/runs.rst` with a record of
+each that decided something.
 
 ## Requirements
 
@@ -52,7 +75,9 @@ Open items are listed in `signoff/pending` and in the run table `runs/runs.rst`.
 | --- | --- |
 | `make ci` | the test command: function checks of both levels (design, bench, mutants), the Icarus four-state run, the partition flow through placement, the early constraint checks of both levels, the floorplan and macro checks |
 | `make kit` | the run-time ASAP7 platform under `build/kit`, without the withdrawn 256x128 shape |
-| `make place-tile_column`, `make place-pinnacle_ctx` | synthesis, floorplan and placement of a level |
+| `make place-LEVEL`, `make final-LEVEL` | a level through placement, or through routing, the ECO stage and the final report |
+| `make views-tile_column`, `make handoff` | the partition's LEF and Liberty views (one corner a session), and the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/LEVEL/handoff` |
+| `make signoff` | both levels from this checkout to GDS, the sign-off command on each, and the project's own checks; it takes hours and runs outside CI |
 | `make bench` | the bench alone, through the sign-off command |
 | `make image` | the layout picture above |
 
@@ -63,11 +88,11 @@ Open items are listed in `signoff/pending` and in the run table `runs/runs.rst`.
 | Folder | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | the self-checking top-level bench, the plain-write SRAM models, the four-state check |
+| `tb/` | the self-checking top-level bench, the plain-write SRAM models, the four-state check, the scan shift benches |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts settings and hooks by level |
-| `scripts/` | kit set-up, macro check, floorplan check, layout picture |
+| `scripts/` | kit set-up, macro check, floorplan check, flat timing, SLVT share, utilization, clock report, bump map, scan shift, layout picture |
 | `signoff/` | sign-off configurations, the locked limits, pending items |
 | `doc/` | specification, interface, memory map, design review |
 | `runs/` | the run table and records |
