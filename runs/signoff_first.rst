@@ -37,7 +37,36 @@ record           no earlier row in ``runs/signoff.csv``
 Top
 ---
 
-RESULT_TOP
+::
+
+   SIGNOFF FAIL pinnacle_ctx (not signed off): 20 passed; failed: macros, routing, ir, drc, lvs,
+   slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+   figures: synth_cells=3677 die_area_um2=2.1348e+05 core_area_um2=2.1118e+05 cell_area_um2=1420.9
+   wire_length_um=2.0064e+05 power_mw=40.272 period_ns=1 setup_slack_ns=-0.26681
+   hold_slack_ns=-0.055603
+
+The bench, gate-level simulation, coverage, mutants, equivalence, crossings, structure, placement,
+grid and the constraint checks pass.
+
+================ ============================================================================
+Check            Worst item
+================ ============================================================================
+slack            setup -266.8 ps at SS on ``col0_rw_valid`` into ``u_col0``; hold -55.6 ps at SS
+                 (``u_col0/seq_row_done`` into the sequencer), -41.9 ps at FF
+clocks           clock-pin slew 180.3 ps at typical (limit 60), 77 of 933 pins
+electrical       28 pins over the 320 ps slew limit, worst 909 ps at a cloned clock gate's scan
+                 enable
+ir               2.29% on VDD and 2.46% on VSS from the bump map, against the top's 1.6%
+routing, drc     9,845 V1-by-M2 enclosure and 906 corner-spacing markers, nearly all in the band's
+                 logic, where the detailed router had reported none
+lvs              one M2 shape missing from the GDS, one short of VSS into ``u_col3``
+macros           the final partition LEF differs in its obstructions from the one the top used
+levels           the partition's run had failed, so it did not judge the GDS for the top
+record           no earlier row in ``runs/signoff.csv``
+================ ============================================================================
+
+The partition's run was made again with ``--record`` (build/me/tc_record), with the same verdict,
+and wrote its 18 figures to ``runs/signoff.csv``.
 
 The top's misses add to those of the partition. Its setup misses are the partitions' own input
 paths, which its Liberty views carry. Its hold misses come from the partitions' early outputs

@@ -55,8 +55,9 @@ routed partition. The SRAMs' timing views are typical only, so every timing figu
 
 The first complete runs of the sign-off command are summarized in `runs/signoff_first.rst`. At the
 partition, the bench, gate-level simulation on both netlists, coverage, mutants, equivalence,
-placement, grid, routing, DRC and LVS pass, and slack, clocks, electrical, IR drop and the record
-fail. Flat timing of the top with its four partitions (`make check-flat-timing`) reads -181.0 ps of
+placement, grid, routing, DRC and LVS pass, and slack, clocks, electrical and IR drop fail. At the top, the function and
+constraint checks pass, and slack, clocks, electrical, IR drop, routing, DRC, LVS, the macro view
+and the level check fail. Flat timing of the top with its four partitions (`make check-flat-timing`) reads -181.0 ps of
 setup and -73.2 ps of hold. The floorplan, utilization, SLVT and scan checks pass on the final
 layouts.
 
