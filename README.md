@@ -14,7 +14,7 @@ SRAM pairs in the band above them, the north-east keep-out and the empty east si
 
 ## State
 
-The design is in its first full pass. Both levels are routed to GDS without router violations, and
+The design is in its first full pass. Both levels are routed to GDS, and
 a full sign-off run of each has been made. Neither level is signed off, and the RTL is **not
 frozen**: the routed partition misses setup by 186 ps, and the runs call for RTL changes first
 (a register between the gather merge and the SRAM write data, clock-gate enables from registers,
@@ -49,7 +49,7 @@ routed partition. The SRAMs' timing views are typical only, so every timing figu
 | Static IR drop, top, from the bump map | <= 1.6% | 2.29% VDD, 2.46% VSS (open) | run 18, sign-off `ir` |
 | Partition insertion delay and skew | - | 317-455 ps, 137 ps at SS; 205-301 ps, 96 ps at FF | run 16, `clock-report-tile_column` |
 | Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, 7016291 |
-| Router violations | 0 | 0 at both levels | runs 16 and 18 |
+| Router violations | 0 | detailed router 0 at both levels; sign-off's own routing check 0 at the partition, 12,000 markers in the top's band (open) | runs 16 and 18 |
 | SLVT share | <= 35% | 8.97% partition, 6.61% top | `check-slvt-*`, runs 16 and 18 |
 | Scan chains | 8 a partition, 2 in the top | 8 x 1,188, 722 and 211 flops, shifted through on the final netlists | `scan-shift-*`, runs 16 and 18 |
 
