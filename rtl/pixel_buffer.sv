@@ -18,7 +18,7 @@ module pixel_buffer #(
   input  logic [1:0]        drain_enable,
   input  logic [1:0]        drain_group,
   input  logic [1:0][7:0]   drain_addr,
-  input  logic [1:0][119:0] drain_data,
+  input  logic [1:0][1:0][119:0] drain_data,  // [group][side]
 
   output logic [1:0][119:0] bank_data
 );
@@ -60,7 +60,7 @@ module pixel_buffer #(
     .enable (macro_enable[0][0]),
     .write  (macro_write[0][0]),
     .addr   (macro_addr[0][0]),
-    .wdata  (drain_data[0][63:0]),
+    .wdata  (drain_data[0][0][63:0]),
     .rdata  (lo_data[0][0])
   );
 
@@ -69,7 +69,7 @@ module pixel_buffer #(
     .enable (macro_enable[0][0]),
     .write  (macro_write[0][0]),
     .addr   (macro_addr[0][0]),
-    .wdata  ({8'd0, drain_data[0][119:64]}),
+    .wdata  ({8'd0, drain_data[0][0][119:64]}),
     .rdata  (hi_data[0][0])
   );
 
@@ -78,7 +78,7 @@ module pixel_buffer #(
     .enable (macro_enable[0][1]),
     .write  (macro_write[0][1]),
     .addr   (macro_addr[0][1]),
-    .wdata  (drain_data[1][63:0]),
+    .wdata  (drain_data[0][1][63:0]),
     .rdata  (lo_data[0][1])
   );
 
@@ -87,7 +87,7 @@ module pixel_buffer #(
     .enable (macro_enable[0][1]),
     .write  (macro_write[0][1]),
     .addr   (macro_addr[0][1]),
-    .wdata  ({8'd0, drain_data[1][119:64]}),
+    .wdata  ({8'd0, drain_data[0][1][119:64]}),
     .rdata  (hi_data[0][1])
   );
 
@@ -98,7 +98,7 @@ module pixel_buffer #(
       .enable (macro_enable[1][0]),
       .write  (macro_write[1][0]),
       .addr   (macro_addr[1][0]),
-      .wdata  (drain_data[0][63:0]),
+      .wdata  (drain_data[1][0][63:0]),
       .rdata  (lo_data[1][0])
     );
 
@@ -107,7 +107,7 @@ module pixel_buffer #(
       .enable (macro_enable[1][0]),
       .write  (macro_write[1][0]),
       .addr   (macro_addr[1][0]),
-      .wdata  ({8'd0, drain_data[0][119:64]}),
+      .wdata  ({8'd0, drain_data[1][0][119:64]}),
       .rdata  (hi_data[1][0])
     );
 
@@ -116,7 +116,7 @@ module pixel_buffer #(
       .enable (macro_enable[1][1]),
       .write  (macro_write[1][1]),
       .addr   (macro_addr[1][1]),
-      .wdata  (drain_data[1][63:0]),
+      .wdata  (drain_data[1][1][63:0]),
       .rdata  (lo_data[1][1])
     );
 
@@ -125,7 +125,7 @@ module pixel_buffer #(
       .enable (macro_enable[1][1]),
       .write  (macro_write[1][1]),
       .addr   (macro_addr[1][1]),
-      .wdata  ({8'd0, drain_data[1][119:64]}),
+      .wdata  ({8'd0, drain_data[1][1][119:64]}),
       .rdata  (hi_data[1][1])
     );
   end else begin : g_no_group1

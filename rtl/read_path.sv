@@ -124,16 +124,18 @@ module read_path #(
   assign head_in_order = head_ordered || !head_ahead[3];
   assign tail_in_order = tail_ordered || !tail_ahead[3];
 
+  // The gates open whenever a stage is empty or the head issues, so their enables come from the
+  // skid's own state and not from req_valid. A stage loaded without a request stays invalid.
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_from_input || head_from_tail),
+    .enable      (!head_valid || issue),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (tail_load),
+    .enable      (!tail_valid),
     .test_enable (test_enable),
     .gated_clk   (tail_clk)
   );
@@ -304,13 +306,30 @@ module read_path #(
     s2_snap_mask <= snap_mask;
   end
 
+  // WINDOW SELECT
+  // Each window sample gets its own side and one-hot position, so the bank data passes one
+  // select of low fanout on its way to the result instead of a shifter behind two registers.
+  logic [11:0]       side_next;
+  logic [143:0]      pick_next;
+  logic [4:0]        window_index [12];
+  logic [11:0]       window_wrap;
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      window_index[k] = 5'(s2_offset) + 5'(k);
+      window_wrap[k] = window_index[k] >= 5'd12;
+      side_next[k] = window_wrap[k] ^ s2_odd;
+      pick_next[12*k +: 12] = 12'd1 << (window_wrap[k] ? window_index[k] - 5'd12 : window_index[k]);
+    end
+  end
+
   // STAGE 3
   logic         s3_valid;
   logic         s3_seam;
   logic         s3_east;
-  logic [3:0]   s3_offset;
   logic [11:0]  s3_keep;
-  logic         s3_odd;
+  logic [11:0]  s3_side;   // window sample k from the odd side's word
+  logic [143:0] s3_pick;   // its position in that word, one-hot at [12*k +: 12]
   logic [119:0] s3_snap_data;
   logic [11:0]  s3_snap_mask;
   logic         s3_clk;
@@ -320,16 +339,16 @@ module read_path #(
       s3_valid <= 1'b0;
       s3_seam <= 1'b0;
       s3_east <= 1'b0;
-      s3_offset <= '0;
       s3_keep <= '0;
-      s3_odd <= 1'b0;
+      s3_side <= '0;
+      s3_pick <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_seam <= s2_seam;
       s3_east <= s2_east;
-      s3_offset <= s2_offset;
       s3_keep <= s2_keep;
-      s3_odd <= s2_odd;
+      s3_side <= side_next;
+      s3_pick <= pick_next;
     end
   end
 
@@ -346,22 +365,24 @@ module read_path #(
   end
 
   // MERGE AND REALIGN
-  logic [239:0] bank_words;
-  logic [119:0] bank_window;
-  logic [119:0] merged;
+  logic [119:0]      bank_window;
+  logic [119:0]      merged;
+  logic [119:0]      from_even;
+  logic [119:0]      from_odd;
 
-  assign bank_words = s3_odd ? {bank_data[0], bank_data[1]} : {bank_data[1], bank_data[0]};
-
-  logic [239:0] bank_shift8;
-  logic [239:0] bank_shift4;
-  logic [239:0] bank_shift2;
-  logic [239:0] bank_shift1;
-
-  assign bank_shift8 = s3_offset[3] ? bank_words >> 80 : bank_words;
-  assign bank_shift4 = s3_offset[2] ? bank_shift8 >> 40 : bank_shift8;
-  assign bank_shift2 = s3_offset[1] ? bank_shift4 >> 20 : bank_shift4;
-  assign bank_shift1 = s3_offset[0] ? bank_shift2 >> 10 : bank_shift2;
-  assign bank_window = bank_shift1[119:0];
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      from_even[10*k +: 10] = '0;
+      from_odd[10*k +: 10] = '0;
+      for (int p = 0; p < 12; p++) begin
+        if (s3_pick[12*k + p]) begin
+          from_even[10*k +: 10] = from_even[10*k +: 10] | bank_data[0][10*p +: 10];
+          from_odd[10*k +: 10] = from_odd[10*k +: 10] | bank_data[1][10*p +: 10];
+        end
+      end
+      bank_window[10*k +: 10] = s3_side[k] ? from_odd[10*k +: 10] : from_even[10*k +: 10];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 12; k++) begin

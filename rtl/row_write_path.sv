@@ -132,16 +132,18 @@ module row_write_path (
   assign head_from_tail = leave && tail_valid;
   assign tail_load = accept && head_valid && !leave;
 
+  // The gates open whenever a stage is empty or the head leaves, so their enables come from the
+  // skid's own state and not from rw_valid. A stage loaded without a beat stays invalid.
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_from_input || head_from_tail),
+    .enable      (!head_valid || leave),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (tail_load),
+    .enable      (!tail_valid),
     .test_enable (test_enable),
     .gated_clk   (tail_clk)
   );

@@ -286,7 +286,7 @@ module tile_column #(
   logic [1:0]     cdef_drain_enable;
   logic [1:0]     cdef_drain_group;
   logic [1:0][7:0] cdef_drain_addr;
-  logic [1:0][119:0] cdef_drain_data;
+  logic [1:0][1:0][119:0] cdef_drain_data;
 
   write_gather #(
     .DEPTH    (GATHER_DEPTH),
@@ -412,7 +412,7 @@ module tile_column #(
   logic [1:0]     lr_drain_enable;
   logic [1:0]     lr_drain_group;
   logic [1:0][7:0] lr_drain_addr;
-  logic [1:0][119:0] lr_drain_data;
+  logic [1:0][1:0][119:0] lr_drain_data;
 
   write_gather #(
     .DEPTH    (GATHER_DEPTH),

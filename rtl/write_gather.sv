@@ -39,7 +39,7 @@ module write_gather #(
   output logic [1:0]          drain_enable,
   output logic [1:0]          drain_group,
   output logic [1:0][7:0]     drain_addr,
-  output logic [1:0][119:0]   drain_data,
+  output logic [1:0][1:0][119:0] drain_data,  // [group][side]
 
   output logic                hold
 );
@@ -163,14 +163,22 @@ module write_gather #(
                                 : drain_enable[0] && drain_pick[0][drain_upper[0]][i];
   end
 
-  always_comb begin
-    drain_data = '0;
-    for (int s = 0; s < 2; s++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (drain_pick[s][drain_upper[s]][i]) begin
-          drain_data[s] = drain_data[s] | entry_data[i];
+  // Each group's macros take their own candidate's word, so the write data does not wait for the
+  // group choice, which follows the read of the cycle.
+  for (genvar g = 0; g < 2; g++) begin : g_drain_group
+    for (genvar s = 0; s < 2; s++) begin : g_drain_side
+      logic [119:0] word;
+
+      always_comb begin
+        word = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (drain_pick[s][g][i]) begin
+            word = word | entry_data[i];
+          end
         end
       end
+
+      assign drain_data[g][s] = word;
     end
   end
 
