@@ -327,8 +327,10 @@ CI := $(BUILD)/ci
 bench:
 	signoff run signoff/pinnacle_ctx.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/bench
 
+# Coverage joins the function checks from the RTL freeze on. Gate-level simulation needs the final
+# netlist as well as the synthesized one, and CI builds no final netlist, so it runs in make signoff.
 function-tile_column function-pinnacle_ctx: function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/$*_function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/$*_function
 
 early-tile_column: place-tile_column
 	signoff run signoff/tile_column.toml --early $(tile_column_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) \

@@ -175,7 +175,7 @@ Every flip-flop is a scan flip-flop (ASAP7 ``SDFHx1``). Each partition has eight
 1,100 flops and the top two, one for each clock domain, so no chain changes clock and no lockup
 latch is needed. No chain ends on a synchronizer's first stage. Clock gates (``ICGx1`` behind
 ``clock_gate``) enable the left-context fields, the gather entries, the request data registers and
-the response buffer entries, and ``scan_en`` opens every gate.
+the response buffer's stored entries, and ``scan_en`` opens every gate.
 
 Floorplan
 ---------
@@ -345,6 +345,20 @@ Liberty without that condition, and the registers behind the gates are timed in 
 a partition reads a few ps worse in the flat run than in the partition's own sign-off, so the
 partition keeps that margin.
 
-The RTL is not frozen yet. The first routed partition calls for three changes before the freeze: a
-register between the gather merge and the SRAM write data, clock-gate enables taken from registers,
-and shorter response-data paths to the pins (see the run records of the partition's back end).
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6ce5a78. Its last changes came from the sign-off run of the first
+routed partition (see the run record of the RTL freeze):
+
+* Each SRAM group of a pixel buffer takes the write data of its own drain candidate, so the write
+  data no longer waits for the group choice, which follows the read of the cycle.
+* The oldest response of each read and context port waits in an output register that drives the
+  pins. The other entries wait behind it, and the buffers keep their depth of five and six.
+* The clock gates of the input stages open whenever a stage is empty or its head leaves, so their
+  enables come from the stage's own state and not from the request valid at the pin.
+* The merge and realign stage selects each window sample from the bank data with its own side and
+  one-hot position, computed a stage earlier, in place of a shifter.
+
+No port latency or throughput changed. A later RTL change needs a reason from a report, a review
+or a failing test, and is recorded in the runs.

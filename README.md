@@ -14,12 +14,12 @@ SRAM pairs in the band above them, the north-east keep-out and the empty east si
 
 ## State
 
-The design is in its first full pass. Both levels are routed to GDS, and
-a full sign-off run of each has been made. Neither level is signed off, and the RTL is **not
-frozen**: the routed partition misses setup by 186 ps, and the runs call for RTL changes first
-(a register between the gather merge and the SRAM write data, clock-gate enables from registers,
-the response-data paths to the pins), which then need a second pass. Every miss stands in
-`signoff/pending` with its figure.
+The design is in its first full pass. Both levels are routed to GDS, and a full sign-off run of
+each has been made. Neither level is signed off. The RTL is **frozen at 6ce5a78**, which makes the
+changes that the first routed partition called for (its write data, read merge, response and
+input-stage paths; see the specification's RTL freeze section). The routed figures below are from
+the RTL before the freeze (a511137), so the second pass on the frozen RTL is the next work. Every
+miss stands in `signoff/pending` with its figure.
 
 Figures below come from the commits named. The routed partition (run 16) is the RTL of a511137
 with the back-end settings of 5a88870; the routed top (run 18) is 5a88870 with the settings of the
@@ -28,14 +28,14 @@ routed partition. The SRAMs' timing views are typical only, so every timing figu
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| CDEF accesses per 1,000 cycles | >= 1000 | 1231 | bench `+test=workload`, a511137 |
-| Restoration accesses per 1,000 cycles | >= 1000 | 1470 | bench `+test=workload`, a511137 |
-| Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload`, a511137 |
-| Context read latency (cycles) | <= 5 (plan 4) | 4 | bench, all runs, a511137 |
-| CDEF read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, a511137 |
-| Restoration read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, a511137 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | passed at both levels | CI `function-*`, a511137 |
-| Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | sign-off `coverage`, a511137 |
+| CDEF accesses per 1,000 cycles | >= 1000 | 1231 | bench `+test=workload`, 6ce5a78 |
+| Restoration accesses per 1,000 cycles | >= 1000 | 1470 | bench `+test=workload`, 6ce5a78 |
+| Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload`, 6ce5a78 |
+| Context read latency (cycles) | <= 5 (plan 4) | 4 | bench, all runs, 6ce5a78 |
+| CDEF read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 6ce5a78 |
+| Restoration read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 6ce5a78 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 28 / 17, pinnacle_ctx 29 / 19 (survivors open) | sign-off `mutants`, 6ce5a78 |
+| Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | sign-off `coverage`, 6ce5a78 |
 | Partition cells (synthesis) | plan 26,000 | 47,947 at `GATHER_DEPTH` 4 (open) | runs/gather_depth.rst |
 | Partition utilization (routed) | 53% +- 1 | 52.58% | run 16, `check-utilization` |
 | Partition die | plan about 140 x 205 um core | 156.4 x 231.7 um | run 16 |
@@ -74,7 +74,7 @@ each that decided something.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks of both levels (design, bench, mutants), the Icarus four-state run, the partition flow through placement, the early constraint checks of both levels, the floorplan and macro checks |
+| `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the Icarus four-state run, the partition flow through placement, the early constraint checks of both levels, the floorplan and macro checks |
 | `make kit` | the run-time ASAP7 platform under `build/kit`, without the withdrawn 256x128 shape |
 | `make place-LEVEL`, `make final-LEVEL` | a level through placement, or through routing, the ECO stage and the final report |
 | `make views-tile_column`, `make handoff` | the partition's LEF and Liberty views (one corner a session), and the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/LEVEL/handoff` |
