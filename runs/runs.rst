@@ -26,6 +26,8 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Cells 
 16  tile_column  a511137+ (4) routed      -186.3    -40.48     -45.8      61,989   8,629     52.58    0         0     partition_route
 17  pinnacle_ctx 5a88870+     global rt.  -         -          -          -        -         -        450       -     top_route
 18  pinnacle_ctx 5a88870+     routed      -233.9    -8.23      -16.9      13,193   1,694     70.45    0         0     top_route
+19  tile_column  6ce5a78 (4)  placed      -90.9     -0.62      -14.9      53,186   8,054     48.89    -         -     rtl_freeze
+20  tile_column  6ce5a78+ (4) clock tree  -0.7      -0.00      -47.9      68,688   -         -        -         -     rtl_freeze
 === ============ ============ =========== ========= ========== ========== ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -40,3 +42,7 @@ named. From the clock tree on, figures are with propagated clocks and port budge
 tree, the hold figure is the worse of the two corners, and the overflow is the global router's last
 count (runs 13 and 14 were stopped during its extra rounds). Their cell counts leave out taps, and
 their cell area and utilization count them.
+
+Runs 19 and 20 are scratch runs of the frozen RTL outside the level's build folder. Run 20's
+cell count includes taps and its 7,905 hold buffers; its global routing was stopped during hold
+repair (see its record).
