@@ -208,5 +208,5 @@ specification, so each was reviewed like the rows above.
      - high
      - ``GATHER_DEPTH`` is 4, the plan's value. The interface states the throughput rule that
        holds at that depth; rows written in turn in short runs stay below one beat a cycle.
-     - ``+test=pixel``: five writer patterns on both pixel buffers, with and without reads, timed
+     - ``+test=pixel``: seven writer patterns on both pixel buffers, with and without reads, timed
        from the 21st beat.

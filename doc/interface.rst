@@ -167,7 +167,9 @@ word with bits 119..60 zero. An illegal ``lr_req_row`` (10 to 15) returns zero a
 
 Acceptance. A read port's ready is low while ``cfg_enable`` is low or the partition is in reset,
 while six reads wait for their responses to be taken, and in cycles that the partition keeps for
-gather-buffer drains (at most one cycle in two while the gather buffer is full). A restoration seam
+the gather buffer's own bank accesses. Those are at most one cycle in two, and only while a complete
+entry waits for its bank with fewer than two entries free, or while a partly written entry waits for
+the bank read that fills it. A restoration seam
 read is accepted at the port but waits inside the partition while its side is closed, and holds the
 reads behind it.
 
@@ -178,8 +180,8 @@ seam read of row r+1 therefore never reaches the top before the top has seen the
 Latency. A row read or a seam read accepted in cycle 0 on an open side, with no older transfer
 waiting, has its data at the pins in cycle 5. Older transfers include the row write beats of the
 same column: a row read waits for every beat accepted before it to enter the gather buffer, and a
-beat that needs a gather entry while the buffer drains can take several cycles. With reads offered every cycle and the response ready
-high, one is accepted every cycle while the gather buffer is not full.
+beat that needs a gather entry while the buffer drains can take several cycles. With reads offered
+every cycle and the response ready high, one is accepted every cycle outside the held cycles above.
 
 Seam ports (to the top)
 ~~~~~~~~~~~~~~~~~~~~~~~

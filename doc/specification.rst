@@ -95,8 +95,9 @@ that issues in the same cycle counts for the beat, which keeps one access a cycl
 writes offered together. A held read therefore never takes samples from a beat accepted after it,
 which was the failing case of the second review (see the design review).
 
-While the gather buffer has fewer than two free entries, or a fill waits for a bank, the read port
-is held for one cycle in two, which gives drains and fills their SRAM cycles without stopping reads.
+While a complete entry waits for its bank with fewer than two entries free, or a fill waits for a
+bank, the read port is held for one cycle in two, which gives drains and fills their SRAM cycles
+without stopping reads.
 
 Samples at or beyond the width limit are out of range: a luma row ends at ``cfg_tile_width`` and a
 chroma row at ``cfg_tile_width`` rounded up to even, since an odd luma width still has

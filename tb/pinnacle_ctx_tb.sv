@@ -2014,6 +2014,46 @@ module pinnacle_ctx_tb;
       end
     endtask
 
+    // One sample of a word waits in the gather buffer, behind up to three other partly written
+    // words, while reads take the word at every offset, once as the first word of the window and
+    // once as the second. Four partly written words of 0x2AA first pass through the buffer, so the
+    // samples that an entry does not hold differ from the 0x155 in the SRAM, and a read that takes
+    // any of them from the gather buffer shows it. The case fails with one mask bit of the
+    // second-word lookup forced on.
+    static task partial_entry_case(int buffer, int word, int sample, int ahead);
+      int code;
+      longint start;
+      code = (buffer == 0) ? 1 : 6;
+      wait_idle();
+      for (int column = 0; column < COLUMNS; column++) begin
+        push_rw(column, code, 12 * (word - 1), 12, 0, same_samples(10'h155));
+        push_rw(column, code, 12 * word, 12, 0, same_samples(10'h155));
+        for (int index = 2; index < 6; index++) begin
+          push_rw(column, code, 12 * (word + index), 12, 0, same_samples(10'h2AA));
+        end
+        for (int index = 2; index < 6; index++) begin
+          push_rw(column, code, 12 * (word + index) + 1, 11, 0, same_samples(10'h2AA));
+        end
+        push_rw(column, code, 0, 0, 1, '0);
+      end
+      wait_idle();
+      wait_cycles(12);
+      start = cycle + 6;
+      for (int column = 0; column < COLUMNS; column++) begin
+        for (int index = 0; index < ahead; index++) begin
+          push_rw(column, code, 12 * (word + 2 + index) + 5, 1, 0, same_samples(10'h2AA), 0,
+                  (index == 0) ? start : 0);
+        end
+        push_rw(column, code, 12 * word + sample, 1, 0, same_samples(10'h0F0), 0, (ahead == 0) ? start : 0);
+        push_row_read(column, code, 12 * word, 0, start + ahead + 2);
+        for (int offset = 1; offset < 12; offset++) begin
+          push_row_read(column, code, 12 * (word - 1) + offset, 0);
+        end
+        push_rw(column, code, 0, 0, 1, '0, 20);
+      end
+      wait_idle();
+    endtask
+
     static task test_order();
       int word;
       configure(4'hF, 1536, 1536, 1536, 1536);
@@ -2076,6 +2116,14 @@ module pinnacle_ctx_tb;
         for (int fill = 1; fill <= 9; fill++) begin
           full_gather_case(buffer, fill, 1);
           full_gather_case(buffer, fill, 2);
+        end
+      end
+
+      // ONE SAMPLE OF A WORD IN THE GATHER BUFFER
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int ahead = 0; ahead < 4; ahead++) begin
+          partial_entry_case(buffer, 40 + ahead, 0, ahead);
+          partial_entry_case(buffer, 51 + ahead, 11, ahead);
         end
       end
 
@@ -2150,11 +2198,16 @@ module pinnacle_ctx_tb;
 
     // Beat patterns of a deblocking writer, on two CDEF rows for buffer 0 and two stripe rows for
     // buffer 1: one row at unaligned positions, two rows interleaved at aligned positions, two rows
-    // interleaved in beats of four samples, one row in beats of six, and two rows interleaved at
-    // unaligned positions.
+    // interleaved in beats of four samples, one row in beats of six, two rows interleaved at
+    // unaligned positions, and two rows interleaved in beats of eight. The last pattern interleaves
+    // two rows at unaligned positions after a first beat of seven samples each, behind four partly
+    // written words of other rows that a writer left without a flush. The beats of eight fail when
+    // a beat that only adds to pending entries waits for a second free entry, and the last pattern
+    // fails when an untouched partly written entry never leaves.
     static function void sustained_beats(int column, int buffer, int pattern);
       int first;
       int second;
+      int gap;
       int code;
       int x;
       int count;
@@ -2164,6 +2217,13 @@ module pinnacle_ctx_tb;
       end else begin
         first = (column < 2) ? 5 : 4;
         second = (column < 2) ? 9 : 6;
+      end
+      gap = 0;
+      if (pattern == 6) begin
+        for (int index = 0; index < 4; index++) begin
+          push_rw(column, (index % 2 == 0) ? first ^ 1 : second ^ 1, 12 * (100 + index) + 4, 3, 0, random_samples());
+        end
+        gap = 30;
       end
       for (int beat = 0; beat < SUSTAINED_BEATS; beat++) begin
         code = (beat % 2 == 0) ? first : second;
@@ -2186,12 +2246,20 @@ module pinnacle_ctx_tb;
             x = 3 + 6 * beat;
             count = 6;
           end
-          default: begin
+          4: begin
             x = 7 + 12 * (beat / 2);
             count = 12;
           end
+          5: begin
+            x = 8 * (beat / 2);
+            count = 8;
+          end
+          default: begin
+            x = (beat < 2) ? 0 : 7 + 12 * (beat / 2 - 1);
+            count = (beat < 2) ? 7 : 12;
+          end
         endcase
-        push_rw(column, code, x, count, beat == SUSTAINED_BEATS - 1, random_samples(), 0, 0,
+        push_rw(column, code, x, count, beat == SUSTAINED_BEATS - 1, random_samples(), (beat == 0) ? gap : 0, 0,
                 (beat == SUSTAINED_START) ? probe_write(column) : 0);
       end
     endfunction
@@ -2335,7 +2403,7 @@ module pinnacle_ctx_tb;
       // is taken from a later beat of each pattern on.
       buffer_name = '{"CDEF", "stripe"};
       for (int round = 0; round < 2; round++) begin
-        for (int pattern = 0; pattern < 5; pattern++) begin
+        for (int pattern = 0; pattern < 7; pattern++) begin
           wait_idle();
           wait_cycles(20);
           burst_start();
@@ -2896,6 +2964,31 @@ module pinnacle_ctx_tb;
       end
       wait_idle();
       check_errors("no errors after the last core reset");
+
+      // SEAM READS IN FLIGHT AT A CORE RESET
+      // The reads that wait behind the reset find the row state clear and take the row written
+      // after it.
+      for (int index = 0; index < 12; index++) begin
+        push_seam_write(0, 13, 20 + index, random_seam_word(), index == 11);
+      end
+      wait_idle();
+      wait_cycles(20);
+      for (int index = 0; index < 12; index++) begin
+        push_seam_read(1, 8, 20 + index, index == 11);
+      end
+      wait_cycles(random_range(1, 6));
+      core_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+      recover_core_reset("configuration after a core reset during seam reads");
+      for (int index = 0; index < 12; index++) begin
+        push_seam_write(0, 13, 20 + index, random_seam_word(), index == 11);
+      end
+      wait_idle();
+      for (int index = 0; index < 12; index++) begin
+        push_seam_read(1, 8, 20 + index, index == 11);
+      end
+      push_seam_write(0, 13, 20, random_seam_word(), 1);
+      wait_idle();
+      check_errors("no errors after a core reset during seam reads");
 
       // RESETS IN TEST MODE
       // The synchronizers are bypassed, so each reset acts at the first edge with its pin low.
