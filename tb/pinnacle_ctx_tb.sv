@@ -30,6 +30,9 @@ module pinnacle_ctx_tb;
   localparam int SUSTAINED_START = 20;
   localparam int MIXED_BEATS = 60;
   localparam int MIXED_READS = 120;
+  localparam int PARTIAL_BEATS = 33;
+  localparam int PARTIAL_READS = 24;
+  localparam int PARTIAL_READ_DELAY = 4;
 
   // A ready may stay high for this many cycles after the reset pin falls: the pin is taken by a
   // two-flop synchronizer, two pipeline stages and the partition's reset register.
@@ -2287,6 +2290,27 @@ module pinnacle_ctx_tb;
       end
     endfunction
 
+    // Beats of one sample add in turn to three words of one row, so three entries stay partly
+    // written and fewer than two are free, while reads of another row of the same buffer are
+    // offered every cycle. No entry is complete and none waits for a fill, so the port may never
+    // be held. The case fails when the port is held every second cycle while fewer than two
+    // entries are free, whether or not a complete entry waits for its bank.
+    static function void partial_words(int column, int buffer, longint start);
+      int words [3];
+      int code;
+      words = '{30, 45, 61};
+      code = (buffer == 0) ? 1 : 5;
+      for (int beat = 0; beat < PARTIAL_BEATS; beat++) begin
+        push_rw(column, code, 12 * words[beat % 3] + beat / 3, 1, 0, random_samples(), 0,
+                (beat == 0) ? start : 0);
+      end
+      for (int index = 0; index < PARTIAL_READS; index++) begin
+        push_row_read(column, (buffer == 0) ? 2 : 10, random_range(0, 1535), 0,
+                      (index == 0) ? start + PARTIAL_READ_DELAY : 0);
+      end
+      push_rw(column, code, 0, 0, 1, '0);
+    endfunction
+
     static task test_pixel();
       int beats [COLUMNS];
       string buffer_name [2];
@@ -2419,6 +2443,31 @@ module pinnacle_ctx_tb;
                              SUSTAINED_BEATS - SUSTAINED_START,
                              burst_last[column][RW] - probe_cycle[probe_write(column)] + 1));
             end
+          end
+        end
+      end
+
+      // READS BESIDE PARTLY WRITTEN WORDS
+      // Beats every cycle never fill a word, and reads must then be taken in the cycle they are
+      // first offered, from the first read on.
+      for (int round = 0; round < 2; round++) begin
+        wait_idle();
+        wait_cycles(20);
+        burst_start();
+        first = cycle + 10;
+        for (int column = 0; column < COLUMNS; column++) begin
+          partial_words(column, (column + round) % 2, first);
+        end
+        wait_idle();
+        for (int column = 0; column < COLUMNS; column++) begin
+          port = ((column + round) % 2 == 0) ? CDEF : LR;
+          check_burst(column, port, PARTIAL_READS,
+                      $sformatf("%s reads offered every cycle beside three partly written words",
+                                buffer_name[(column + round) % 2]));
+          if (burst_first[column][port] != first + PARTIAL_READ_DELAY) begin
+            fail($sformatf("column %0d %s read offered in cycle %0d beside three partly written words was accepted in cycle %0d",
+                           column, buffer_name[(column + round) % 2], first + PARTIAL_READ_DELAY,
+                           burst_first[column][port]));
           end
         end
       end

@@ -34,7 +34,7 @@ routed partition. The SRAMs' timing views are typical only, so every timing figu
 | Context read latency (cycles) | <= 5 (plan 4) | 4 | bench, all runs, 6ce5a78 |
 | CDEF read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 6ce5a78 |
 | Restoration read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 6ce5a78 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 28 / 17, pinnacle_ctx 29 / 19 (survivors open) | sign-off `mutants`, 6ce5a78 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 29 / 19, pinnacle_ctx 29 / 20 (survivors 5, 105 and 26, runs/mutants.rst) | sign-off `mutants`, bench of this commit on 6ce5a78 |
 | Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | sign-off `coverage`, 6ce5a78 |
 | Partition cells (synthesis) | plan 26,000 | 47,947 at `GATHER_DEPTH` 4 (open) | runs/gather_depth.rst |
 | Partition utilization (routed) | 53% +- 1 | 52.58% | run 16, `check-utilization` |
