@@ -73,6 +73,43 @@ foreach partition $partitions {
 }
 set channels [lrange $channels 0 2]
 
+# PARTITION MARGINS
+# Every layer that the abstract obstructs is blocked over the rest of the outline's west and east
+# sides. An abstract written before detail routing obstructs only the partition's core, while the
+# routed partition has wires out to its outline, and the top's grid had put straps onto them.
+# The partitions stand R0 and have no pins on these sides.
+set extents {}
+foreach obstruction [$partition_master getObstructions] {
+  set layer [$obstruction getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set name [$layer getName]
+  set west [$obstruction xMin]
+  set east [$obstruction xMax]
+  if {[dict exists $extents $name]} {
+    lassign [dict get $extents $name] known_west known_east
+    set west [expr {min($west, $known_west)}]
+    set east [expr {max($east, $known_east)}]
+  }
+  dict set extents $name [list $west $east]
+}
+foreach partition $partitions {
+  set outline [$partition getBBox]
+  dict for {name extent} $extents {
+    set layer [$tech findLayer $name]
+    lassign $extent west east
+    if {$west > 0} {
+      odb::dbObstruction_create $block $layer [$outline xMin] [$outline yMin] \
+        [expr {[$outline xMin] + $west}] [$outline yMax]
+    }
+    if {$east < [$partition_master getWidth]} {
+      odb::dbObstruction_create $block $layer [expr {[$outline xMin] + $east}] [$outline yMin] \
+        [$outline xMax] [$outline yMax]
+    }
+  }
+}
+
 # SEAM BUFFERS
 # Each pair stands above its channel in the band, seam{b}_w with its pins east and seam{b}_e with
 # its pins west, facing the seam logic over the channel.

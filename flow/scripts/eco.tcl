@@ -12,13 +12,23 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set result $::env(RESULTS_DIR)/$::env(ECO_RESULT)
 
+# EXTRACTION
+# Extraction runs on the source database in a session of its own, and this session only reads the
+# SPEF. Extraction rewrites the wires that it measures and drops the router's patches, so a database
+# written after it breaks minimum area and via enclosure wherever a patch had been.
+set spef $::env(RESULTS_DIR)/$::env(ECO_SOURCE).spef
+set script $::env(OBJECTS_DIR)/eco_extract.tcl
+set channel [open $script w]
+puts $channel "read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $channel "write_spef $spef"
+close $channel
+exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
+
 # PARASITICS AND CONSTRAINTS
 # The output loads are set before the budgets are measured, and the parasitics are read again
 # after them, since a load set after a timing update is not timed until then.
-set spef $::env(RESULTS_DIR)/$::env(ECO_SOURCE).spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
