@@ -1,3 +1,262 @@
+# CLOCK BALANCE
+# The builder was given only the clock roots, so the registers behind the gates (one or two
+# buffers and the gate below the builder's leaves) come later than the ungated ones. Each gate and
+# each leaf buffer of ungated registers gets as many buffers in front of its clock pin as bring
+# the mean arrival of its registers to that of the latest group, at the first corner. Buffers
+# that all groups below one buffer of the tree need are placed once, in front of that buffer.
+
+# Late rising arrival (ps) of a register clock pin at the corner.
+proc arrival {iterm corner} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set late ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) } [$path tag] -> scene] && $scene eq $corner} {
+      set time [$path arrival]
+      if {$late eq "" || $time > $late} {
+        set late $time
+      }
+    }
+  }
+  $paths finish
+  return [expr {$late eq "" ? "" : $late * 1e12}]
+}
+
+# Register clock pins below a net, through buffers and gates.
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend found $iterm
+      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {iterms corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set time [arrival $iterm $corner]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# GROUPS
+# A group is entered at the clock pin of a gate, or at the input of a builder's buffer whose net
+# clocks ungated registers.
+proc balance_groups {block} {
+  set groups {}
+  foreach name $::gated_branches {
+    set gate [$block findInst $name]
+    lappend groups [list [$gate findITerm CLK] [registers_below [[$gate getFirstOutput] getNet]]]
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set sink_master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$sink_master isSequential] && ![$sink_master isBlock] \
+        && ![string match ICG* [$sink_master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {![llength $registers] || $driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[string match ICG* [[$driver_inst getMaster] getName]] || [string match clkbuf_gate_* [$driver_inst getName]]} {
+      continue
+    }
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend groups [list $iterm $registers]
+      }
+    }
+  }
+  return $groups
+}
+
+proc insert_chain {block master buffer_in buffer_out pin stages index} {
+  lassign [[$pin getInst] getLocation] x y
+  set feed [$pin getNet]
+  $pin disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr index
+    set buffer [odb::dbInst_create $block $master clkbuf_delay_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_delay_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm $buffer_in] connect $feed
+    [$buffer findITerm $buffer_out] connect $net
+    set feed $net
+  }
+  $pin connect $feed
+  return $index
+}
+
+# Delays that every group below a net of the tree shares move up in front of the buffer that
+# drives the net, where the registers of those groups share them, so that on-chip variation on
+# them counts on neither side of a hold check between the groups. It returns the smallest number
+# of stages below the net and records in ::chain_stages the stages for each pin.
+proc shared_stages {net planned tree_cell top} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $planned $iterm]} {
+      lappend children [list $iterm [dict get $planned $iterm]]
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {[[$inst getMaster] getName] eq $tree_cell && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set below [shared_stages [$output getNet] $planned $tree_cell 0]
+      if {$below ne ""} {
+        lappend children [list $iterm $below]
+      }
+    }
+  }
+  if {![llength $children]} {
+    return ""
+  }
+  set shared [expr {$top ? 0 : [tcl::mathfunc::min {*}[lmap child $children {lindex $child 1}]]}]
+  foreach child $children {
+    dict set ::chain_stages [lindex $child 0] [expr {[lindex $child 1] - $shared}]
+  }
+  return $shared
+}
+
+if {[info exists ::gated_branches] && [llength $::gated_branches]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  lassign [buffer_pins $master] buffer_in buffer_out
+  set corner [lindex $::env(CORNERS) 0]
+
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set stage_delay 17.0 ;# ps, a BUFx12f stage at the slow corner, measured again below
+  set index 0
+
+  # Within a gate's branch, the group buffers near the branch buffer are delayed to the latest
+  # one, whose wire is longest. The gate is then delayed as a whole with the others.
+  set chains {}
+  foreach name $::gated_branches {
+    set gate [$block findInst $name]
+    set driven [[lindex [lsearch -all -inline -not [lmap iterm [[[$gate getFirstOutput] getNet] getITerms] \
+      {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""] 0] getInst]
+    set leaves {}
+    foreach iterm [[[$driven getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+        set registers [registers_below [[[$iterm getInst] getFirstOutput] getNet]]
+        lappend leaves [list $iterm [mean_arrival $registers $corner]]
+      }
+    }
+    if {[llength $leaves] < 2} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+    foreach leaf $leaves {
+      set stages [expr {int(floor(($latest - [lindex $leaf 1]) / $stage_delay + 0.5))}]
+      if {$stages > 0} {
+        lappend chains [list [lindex $leaf 0] $stages]
+      }
+    }
+  }
+  set added 0
+  foreach chain $chains {
+    set index [insert_chain $block $master $buffer_in $buffer_out {*}$chain $index]
+    incr added [lindex $chain 1]
+  }
+  estimate_parasitics -placement
+  puts "clock_balance: $added buffers in front of group buffers within the gates' branches"
+
+  # Two rounds: the first with an estimated stage delay, the second with the one it measured.
+  for {set round 1} {$round <= 2} {incr round} {
+    set groups [balance_groups $block]
+    set means {}
+    foreach group $groups {
+      lappend means [mean_arrival [lindex $group 1] $corner]
+    }
+    if {$round == 1} {
+      set target [tcl::mathfunc::max {*}[lsearch -all -inline -not $means ""]]
+    }
+    set ranked {}
+    foreach group $groups mean $means {
+      set pin [lindex $group 0]
+      lappend ranked [list $mean [[$pin getInst] getName] [llength [lindex $group 1]]]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 [lsearch -all -inline -not -index 0 $ranked ""]] 0 4] {
+      puts [format "clock_balance: %.1f ps behind %s (%d registers)" {*}$entry]
+    }
+    set planned {}
+    set delayed {}
+    foreach group $groups mean $means {
+      if {$mean eq ""} {
+        continue
+      }
+      set stages [expr {int(floor(($target - $mean) / $stage_delay + 0.5))}]
+      dict set planned [lindex $group 0] [expr {max($stages, 0)}]
+      if {$stages > 0} {
+        lappend delayed [list [lindex $group 1] $mean $stages]
+      }
+    }
+    set ::chain_stages $planned
+    if {$round == 1} {
+      set ::chain_stages {}
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          shared_stages [[$block findBTerm [get_full_name $source]] getNet] $planned [$master getName] 1
+        }
+      }
+    }
+    set added 0
+    dict for {pin stages} $::chain_stages {
+      if {$stages > 0} {
+        set index [insert_chain $block $master $buffer_in $buffer_out $pin $stages $index]
+        incr added $stages
+      }
+    }
+    puts [format "clock_balance: round %d, %d groups, latest %.1f ps, %d buffers in front of %d groups" \
+      $round [llength $groups] $target $added [llength $delayed]]
+    estimate_parasitics -placement
+    if {$round == 1 && [llength $delayed]} {
+      set step_sum 0.0
+      set step_count 0
+      foreach entry $delayed {
+        lassign $entry registers before stages
+        set after [mean_arrival $registers $corner]
+        set step_sum [expr {$step_sum + ($after - $before)}]
+        incr step_count $stages
+      }
+      set stage_delay [expr {$step_sum / $step_count}]
+      puts [format "clock_balance: %.1f ps for each buffer in front of a group" $stage_delay]
+    }
+  }
+}
+
 # MACRO CLOCK PINS
 # Each macro clock pin that the hook before the tree took off gets a tree buffer of its own beside
 # the pin. The buffer hangs on the net that feeds the leaf nearest to the macro, a leaf being a net
@@ -126,6 +385,68 @@ foreach entry $::macro_clock_pins {
     [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# Where the registers were balanced, each macro then comes MACRO_CLOCK_LEAD ps ahead of their
+# mean arrival. A macro that is late moves up the tree a net at a time, and one that is early
+# gets a chain of its own. Fed below a leaf's chain, the macros came 13 to 33 ps after the
+# registers' mean at the slow corner, and their inputs took 1,500 more hold buffers. A late
+# macro takes its clock through a tap buffer beside the driver of the net, because its wire
+# hung on a net shared by several leaves put one leaf 57 ps after the registers' mean.
+if {[info exists target] && [llength $::macro_clock_pins]} {
+  set wanted [expr {$target - $::env(MACRO_CLOCK_LEAD)}]
+  set tap_count 0
+  for {set step 0} {$step < 8} {incr step} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    foreach entry $::macro_clock_pins {
+      lassign $entry inst_name mterm_name
+      set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+      set macro_buffer [[[$iterm getNet] getFirstOutput] getInst]
+      set feed [[$macro_buffer findITerm $buffer_in] getNet]
+      if {[arrival $iterm $corner] <= $wanted + $stage_delay / 2 || [$feed getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set tap [[$feed getFirstOutput] getInst]
+      if {![string match clkbuf_tap_* [$tap getName]]} {
+        set tap [odb::dbInst_create $block $master clkbuf_tap_[incr tap_count]]
+        set tap_net [odb::dbNet_create $block clknet_tap_$tap_count]
+        $tap_net setSigType CLOCK
+        [$tap findITerm $buffer_out] connect $tap_net
+        [$macro_buffer findITerm $buffer_in] disconnect
+        [$macro_buffer findITerm $buffer_in] connect $tap_net
+      } else {
+        set feed [[$tap findITerm $buffer_in] getNet]
+        [$tap findITerm $buffer_in] disconnect
+      }
+      set higher [driver_input $feed]
+      [$tap findITerm $buffer_in] connect $higher
+      $tap setLocation {*}[[[$higher getFirstOutput] getInst] getLocation]
+      $tap setPlacementStatus PLACED
+      incr moved
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  set chains {}
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name mterm_name
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    set stages [expr {int(floor(($wanted - [arrival $iterm $corner]) / $stage_delay + 0.5))}]
+    if {$stages > 0} {
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      lappend chains [list [$buffer findITerm $buffer_in] $stages]
+    }
+  }
+  foreach chain $chains {
+    set index [insert_chain $block $master $buffer_in $buffer_out {*}$chain $index]
+  }
+  puts "post_cts: macros moved up the tree in $step rounds, [llength $chains] delayed"
+}
+
+# The buffers placed above stand on other cells until they are legalized.
+detailed_placement
+
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only now. SDC_FILE is
 # unset in this stage, so the flow passes the constraints as CONSTRAINTS_SDC.
@@ -135,6 +456,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# The repair leaves the clock tree alone. Left free, it swapped eight tree buffers to SLVT, and the
+# registers' skew read 68 ps at the slow corner against 39 ps before the repair.
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # A small level can need more hold buffers than the repair's default share of its instances.
 set buffer_share {}

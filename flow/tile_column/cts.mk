@@ -7,6 +7,16 @@ export CLOCK_WIRE_LAYER = M5
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # Each SRAM's own clock buffer stands this far (um) out from the clock pin's edge, past the halo.
 export MACRO_CLOCK_BUFFER_GAP = 3
+# Where the registers are balanced, each SRAM is clocked this far (ps) ahead of their mean arrival,
+# against the 55 ps of hold on its inputs.
+export MACRO_CLOCK_LEAD = 20
+# The registers behind each clock gate are split into groups of at most this many within this half
+# perimeter (um), each on a buffer of its own. One BUFx12f drives 32 registers and their wire in
+# about 50 ps with a slew under 40 ps at the slow corner, on the placement estimate.
+export CLOCK_GATE_LEAF_SINKS = 32
+export CLOCK_GATE_LEAF_SPAN = 30
+# A group buffer farther than this (um) from its gate's branch buffer is fed through a repeater.
+export CLOCK_GATE_REPEAT_SPAN = 60
 
 # TIMING REPAIR AFTER THE TREE
 # The hook after the tree reads the constraints again, with the port budgets taken from the built

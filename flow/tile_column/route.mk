@@ -9,10 +9,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # REPAIR AT GLOBAL ROUTE
-# Timing repair on global-route parasitics ran 45 minutes on the partition, ended at -58 ps and read
-# -198 ps after the last reroute, no better than without it (run 15). It is left out, and the
-# timing left after routing goes to the ECO stage on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repair with global-route parasitics fixes the slew and capacitance that the tree's hold
+# buffers leave, and the last setup misses. On run 15's tree it ran 45 minutes for nothing (620
+# failing endpoints), and run 16 left it out, which failed the sign-off slew limit on 272 pins.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE AND FILL
 # Signals stay on M2 to M6 (the config's routing layers). Fill takes the platform's fillers and
