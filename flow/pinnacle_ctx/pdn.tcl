@@ -11,11 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at the partition's pitch, for the SRAM clock buffers at the row ends beside the seam SRAMs.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+# The partitions draw most of the current, and it reaches their M6 pins down the M7 straps, so M7
+# runs at the M6 pitch. M8 carries power alone and is drawn at its widest. The M9 straps keep the
+# bump columns of the specification's map, and are as wide as their 3.2 um pair pitch allows.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -31,7 +35,12 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells tile_column 
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM GRID
-# The seam SRAMs block M1 to M4 only, so the M5 straps drop onto their M4 supply pins.
+# The seam SRAMs block M1 to M4 only. Each draws about 6 mW from the band, so M6 runs at half the
+# core pitch over it and joins the M5 straps that drop onto its M4 supply pins.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 -orient {R0 MY} \
   -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
