@@ -56,3 +56,46 @@ The routed figures are the flow's own extraction with the views of the globally 
 The ECO stage found 227 endpoints failing and left the database unchanged, since that many need a
 change before routing. The flow's grid analysis over the top's own straps read 1.38% of drop on
 VDD and 1.08% on VSS; sign-off's analysis from the bump map is separate.
+
+Routing, DRC and LVS faults of run 18
+-------------------------------------
+
+The detailed router reported no violation, but sign-off's routing check found 14,104 markers (10,643
+of them M2 minimum area) and its DRC 10,755 judged markers (9,845 ``V1.M2.EN.2``), nearly all in the
+band's logic, and LVS found one M2 shape missing from the GDS and a short of VSS into ``u_col3``.
+There were two causes.
+
+* The ECO stage extracted the parasitics in its own session and then wrote the database, unchanged
+  because it had more endpoints to repair than its limit. Extraction rewrites the wires that it
+  measures and drops the router's patches: ``5_3_fillcell.odb`` held 17,472 patch shapes and
+  ``5_route.odb`` none. Every minimum-area, corner-spacing and via-enclosure marker sat on a dropped
+  patch. The missing M2 shape was the end of ``core_alive`` at the D pin of
+  ``u_regs.u_alive_sync.stage1``, where the router's two segments (41,301 to 50,730 and 50,730 to
+  50,733 nm) became one path without its extension, and the GDS merge joined it (``Warning: Joining
+  path ... M2 (20/0)``). The partition passed only because its run 16 database never went through
+  the ECO stage. The stage now extracts in a child session from the source database and reads the
+  SPEF, so an unchanged result is the same database as its source.
+* The top was floorplanned with the globally routed partition's abstract, whose M1 to M6
+  obstructions cover only the partition's core (x 1.08 to 155.304 um), while the routed partition
+  has M4 to M6 wires out to x 156.371 of its 156.384 um outline. The grid drew a VSS M5 strap at
+  x 665.520 to 665.640 um, inside ``u_col3``, with 43 M6 stubs and their vias. The floorplan now
+  obstructs the west and east margins of each partition's outline on every layer that its abstract
+  obstructs, before the grid is drawn. Those sides have no partition pins.
+
+Run 18 was rebuilt from its clock-tree database with both changes (grid drawn again, global and
+detailed routing, the ECO stage, final database and GDS; detailed routing 22 minutes) and checked by
+``signoff run --only routing,drc,lvs`` with a copy of the configuration pointed at the result:
+
+==================================== =========== ==========================
+pinnacle_ctx                         Run 18      Run 18 rebuilt, both fixes
+==================================== =========== ==========================
+Routing check markers                14,104      0
+DRC judged markers                   10,755      0
+DRC markers in unjudged classes      158,377     158,372
+M2 shapes missing from the GDS       1           0
+LVS shorts                           1           0
+Detailed router violations           0           0
+==================================== =========== ==========================
+
+The rebuilt database is a check of the two fixes only. Its placement and tree are run 18's, and the
+top has not been rebuilt from its floorplan with them yet.

@@ -13,6 +13,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # buffers leave, and the last setup misses. On run 15's tree it ran 45 minutes for nothing (620
 # failing endpoints), and run 16 left it out, which failed the sign-off slew limit on 272 pins.
 export SKIP_INCREMENTAL_REPAIR = 0
+# A cloned clock gate gets its enable and scan enable from unbuffered copies of their nets.
+export SKIP_GATE_CLONING = 1
 
 # DETAILED ROUTE AND FILL
 # Signals stay on M2 to M6 (the config's routing layers). Fill takes the platform's fillers and
