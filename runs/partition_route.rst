@@ -156,12 +156,67 @@ ports. The ECO stage was not run on this database, because the timing misses nee
 above and not a repair of a few endpoints. The sign-off run on it is summarized in the sign-off
 record.
 
-Not checked
------------
+Not checked in run 16
+---------------------
 
-Nothing past global routing has run: detailed routing, fill, the timing ECO, the final report with
-extracted parasitics at both corners, GDS, the views from the final database and the hand-off. The
-ECO and final-report scripts have not run. The figure script that they share with the global-route
-hook was run on the placed and clock-tree databases, and every figure here comes from placement or
-global-route parasitics. The clock slew limit, the port registers' skew against sign-off's bar and
-the antenna check were not read. Antenna repair found no diode cell on ASAP7 (``GRT-0246``).
+The ECO stage was not run on run 16, and its views and hand-off came from a session run. The
+clock-tree figures of run 16 come from the sign-off run and ``clock-report-tile_column``.
+
+Clock tree of the frozen RTL
+----------------------------
+
+The tree builder treated the 113 clock gates as macros (``CTS-0011 Clock net "core_clk" for macros
+has 113 sinks``, clustered in groups of four over up to 93.6 um) and balanced the registers behind
+each gate by delaying the gate (``CTS-0033``, 51 delay buffers), which put chains of seven to eleven
+buffers above the left-context gates. Gated nets under 250 sinks got no leaf clustering: each
+32-flop gate drove five buffers and three dummy loads. The write path's tail gate had no leaf
+buffer for its 145 flops and drove 110 um of wire, which gave 230 ps of slew at ``u_rw.tail[100]``.
+The clock port's driver reached the root over 140 um (122 ps of slew). Timing repair swapped tree
+buffers to SLVT, which moved a balanced tree by up to 29 ps, and the SRAMs came 10 to 43 ps after
+their registers against their 55 ps of input hold.
+
+The tree stage now builds the gated branches itself. The registers of each gate are split into
+groups of at most 32 within 30 um, each on a BUFx12f at its centre, a gate with several groups drives
+one branch buffer at their centre, and the gate moves beside the buffer that it drives. A buffer at
+the clock port drives repeaters to the core's centre, and the builder gets the root and a macro
+cluster diameter of 30 um. After the tree, chains of BUFx12f bring each gate and each leaf of
+ungated registers to the latest group's arrival, shared in front of a tree buffer where all its
+groups need them, and each SRAM is clocked 20 ps ahead of the registers' mean through a tap buffer.
+The tree's cells are kept out of timing repair. On run 14's placement, after the tree's repair with
+placement parasitics:
+
+=============================================== ================== ==================
+tile_column, run 14's placement                 Builder's tree     Own gated branches
+=============================================== ================== ==================
+Register arrival SS, skew (ps)                  332-453, 122       408-452, 45
+Register arrival FF, skew (ps)                  210-285, 75        244-285, 41
+Port registers, worst off their mean, SS/FF     52.6 / 26.9        23.4 / 20.1
+Worst clock-pin slew, SS (ps)                   133.6              39.8
+Clock port slew, SS (ps)                        122                19.6
+Tree buffers                                    1,392              1,538
+Hold buffers in the database                    10,262             9,766
+Setup WNS / TNS after the repair (ps)           -68.4 / -3,090     -25.3 / -59
+Hold WNS after the repair (ps)                  +9.4               +9.7
+=============================================== ================== ==================
+
+About 6,000 of the hold buffers sit on scan inputs, where one register's output feeds the next
+register's scan input between clock groups. Gate clock pins are no later than before, because a
+group span of 60 um, which gives 32-flop gates one level, raised skew to 49 ps.
+
+Run 21 placed the frozen RTL with the partition's denser M5 straps (713cf14) at 48.99%, -78.9 ps
+(ideal clocks, all port paths). Run 22 built the new tree on it: setup -8.9 ps and hold +8.8 ps after
+the tree's repair, 71,014 cells with 10,473 hold buffers, 52.3% utilization with the tree.
+
+Global routing of run 22 needed 43 minutes to remove its overflow. The last three gcells were at
+the top of the 12 um channel between the CDEF SRAM stacks (x 84 to 96 um, y 110 um), and the
+router took the double-spacing rule off one clock net on the way. It ended without overflow at
+36.1% usage and 1,010,831 um, against 28.1% and 772,104 um for run 15. The repair after it then
+stopped:
+
+::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_cdef_read.u_result_gate.u_icg/ENA' is dont_touch.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net15548
+
+The tree stage marks its cells do-not-touch, the clock gates among them. The global-route stage
+now releases the gates before its repair, and gate cloning is turned off so that no gate is copied.

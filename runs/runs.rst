@@ -28,6 +28,8 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Cells 
 18  pinnacle_ctx 5a88870+     routed      -233.9    -8.23      -16.9      13,193   1,694     70.45    0         0     top_route
 19  tile_column  6ce5a78 (4)  placed      -90.9     -0.62      -14.9      53,186   8,054     48.89    -         -     rtl_freeze
 20  tile_column  6ce5a78+ (4) clock tree  -0.7      -0.00      -47.9      68,688   -         -        -         -     rtl_freeze
+21  tile_column  713cf14 (4)  placed      -78.9     -1.06      -15.8      53,553   8,092     48.99    -         -     partition_route
+22  tile_column  a71622b (4)  clock tree  -8.9      -0.05      8.8        71,014   9,303     52.27    -         -     partition_route
 === ============ ============ =========== ========= ========== ========== ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
