@@ -14,17 +14,19 @@ SRAM pairs in the band above them, the north-east keep-out and the empty east si
 
 ## State
 
-The design is in its first full pass. Both levels are routed to GDS, and a full sign-off run of
-each has been made. Neither level is signed off. The RTL is **frozen at 6ce5a78**, which makes the
-changes that the first routed partition called for (its write data, read merge, response and
-input-stage paths; see the specification's RTL freeze section). The routed figures below are from
-the RTL before the freeze (a511137), so the second pass on the frozen RTL is the next work. Every
-miss stands in `signoff/pending` with its figure.
+The design is in its first full pass. Both levels were routed to GDS on the RTL before the freeze
+(a511137), and a full sign-off run of each was made. Neither level is signed off. The RTL is **frozen
+at 6ce5a78**, which makes the changes that the first routed partition called for (its write data,
+read merge, response and input-stage paths; see the specification's RTL freeze section). The second
+pass on the frozen RTL has reached global routing at the partition (run 23), with a new clock tree
+and a denser grid. The top has not been rebuilt yet. The causes of its routing, DRC and LVS faults
+are found and fixed in the scripts (runs/top_route.rst), and its denser grid is estimated but not
+routed. Every miss stands in `signoff/pending` with its figure.
 
-Figures below come from the commits named. The routed partition (run 16) is the RTL of a511137
-with the back-end settings of 5a88870; the routed top (run 18) is 5a88870 with the settings of the
-commits after it up to this README's, and its tree was built against the views of the globally
-routed partition. The SRAMs' timing views are typical only, so every timing figure is an estimate.
+Routed figures come from run 16 (partition, RTL a511137, back-end settings of 5a88870) and run 18
+(top, 5a88870 and the settings of the commits after it, with its tree built against the views of
+the globally routed partition). Figures of the frozen RTL name their run. The SRAMs' timing views
+are typical only, so every timing figure is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -36,7 +38,7 @@ routed partition. The SRAMs' timing views are typical only, so every timing figu
 | Restoration read latency (cycles) | <= 5 (plan 5) | 5 | bench, all runs, 6ce5a78 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 29 / 19, pinnacle_ctx 29 / 20 (survivors 5, 105 and 26, runs/mutants.rst) | sign-off `mutants`, bench of this commit on 6ce5a78 |
 | Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | sign-off `coverage`, 6ce5a78 |
-| Partition cells (synthesis) | plan 26,000 | 47,947 at `GATHER_DEPTH` 4 (open) | runs/gather_depth.rst |
+| Partition cells (synthesis) | plan 26,000 | 51,904 on the frozen RTL (open; 47,947 before the freeze) | run 19, 6ce5a78 |
 | Partition utilization (routed) | 53% +- 1 | 52.58% | run 16, `check-utilization` |
 | Partition die | plan about 140 x 205 um core | 156.4 x 231.7 um | run 16 |
 | Top die | 3:1 | 800.3 x 266.8 um | run 18 |
@@ -45,11 +47,12 @@ routed partition. The SRAMs' timing views are typical only, so every timing figu
 | Top setup WNS, slow, routed | >= 0 | -266.8 ps (open, the partitions' own input paths) | run 18, sign-off `slack` |
 | Flat timing, setup / hold | >= 0 | -181.0 ps / -73.2 ps (open) | `check-flat-timing`, runs 16 and 18 |
 | Top hold WNS, routed | >= 0 | -55.6 ps at SS, -41.9 ps at FF (open) | run 18, sign-off `slack` |
-| Static IR drop, partition | <= 0.4% | 0.99% VDD, 0.79% VSS (open) | run 16, sign-off `ir` |
-| Static IR drop, top, from the bump map | <= 1.6% | 2.29% VDD, 2.46% VSS (open) | run 18, sign-off `ir` |
+| Static IR drop, partition | <= 0.4% | 0.99% VDD, 0.79% VSS (open); 0.287% / 0.300% with the grid of 713cf14 on run 16's database | run 16, sign-off `ir` |
+| Static IR drop, top, from the bump map | <= 1.6% | 2.29% VDD, 2.46% VSS (open); estimate 1.51% / 1.73% with each partition's power and the grid of b67a031 | run 18, sign-off `ir` |
 | Partition insertion delay and skew | - | 317-455 ps, 137 ps at SS; 205-301 ps, 96 ps at FF | run 16, `clock-report-tile_column` |
+| Partition clock tree, frozen RTL, after its repair | - | setup -8.9 ps, hold +8.8 ps; skew 45 ps at SS and worst clock-pin slew 40 ps on run 14's placement with the same scripts | run 22, a71622b; runs/partition_route.rst |
 | Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, 7016291 |
-| Router violations | 0 | detailed router 0 at both levels; sign-off's own routing check 0 at the partition, 12,000 markers in the top's band (open) | runs 16 and 18 |
+| Router violations | 0 | detailed router 0 at both levels; sign-off's own routing check 0 at the partition, 14,104 markers at the top from patches that the ECO stage dropped (fixed in 4231f67, 0 on run 18 rebuilt; open until the top is rebuilt) | runs 16 and 18 |
 | SLVT share | <= 35% | 8.97% partition, 6.61% top | `check-slvt-*`, runs 16 and 18 |
 | Scan chains | 8 a partition, 2 in the top | 8 x 1,188, 722 and 211 flops, shifted through on the final netlists | `scan-shift-*`, runs 16 and 18 |
 
@@ -63,6 +66,23 @@ layouts.
 
 Open items are listed in `signoff/pending`, and the runs in `runs/runs.rst` with a record of
 each that decided something.
+
+## Known weaknesses
+
+- Neighbouring columns can deadlock through the seam SRAMs unless the tile engines keep the usage
+  rule of the design review's VF2. The design does not prevent it.
+- A row read right after its own column's row-write beats can take 7 to 20 cycles while the beats
+  wait for gather entries. Three or four rows written in turn at unaligned positions took 313
+  cycles for 40 beats. The interface allows both.
+- Three mutants survive (5, 105 and 26 in runs/mutants.rst), because they change only what the
+  documents leave free. The bench cannot see the gather entries, so the held read cycles are
+  checked in the stated cases only.
+- On the partition's new tree, a gated branch buffer drives 18 loads over about 100 um across the
+  CDEF SRAM stack. At global routing one of its wires reads 352 ps at the fast corner, which cost the
+  repair an hour of hold fixing (run 23). The gated branches need buffered trees of their own.
+- The partition's M5 straps at 1.8 um crowd the mouth of the channel between the CDEF SRAM stacks.
+- The top's denser grid is estimated at 1.73% on VSS against its share of 1.6%.
+- The via pitches of the grids above M6 come from notes and a windowed DRC, not from a full run.
 
 ## Requirements
 
