@@ -220,3 +220,32 @@ stopped:
 
 The tree stage marks its cells do-not-touch, the clock gates among them. The global-route stage
 now releases the gates before its repair, and gate cloning is turned off so that no gate is copied.
+
+Run 23: global routing of the new tree
+--------------------------------------
+
+Run 23 took run 22's tree to global routing with a reserve of 10% (b4e61e4), in a scratch folder
+beside the level's own. The route ended without overflow after six minutes, at 32.5% usage and
+951,236 um, and the repair after it ran as follows:
+
+::
+
+   [INFO RSZ-0038] Inserted 474 buffers in 288 nets.                      (repair_design)
+   [INFO RSZ-0094] Found 2184 endpoints with setup violations.
+       final |  ... |  -53.894 |  -157.8 |  -638.4 |  86 | u_lr_read.pixels_accepted\[3\]$_SDFFE_PN0P_/D
+   [INFO RSZ-0046] Found 3134 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Took 3690 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -skip_gate_cloning -verbose
+
+Hold began at -172.2 ps (TNS -47.8 ns) on the scan inputs of ``u_cdef.g_side[0]`` and ended near
+-146.9 ps (TNS about -2.4 ns). A probe that routed run 22 globally and timed it without repair
+showed the cause. The gated branch buffer ``clkbuf_gate_148`` at (86.2, 74.0) um drives 18 loads
+(127.8 fF) between y 17 and 115 um and x 56 and 99 um, on both sides of the CDEF SRAM stack, and
+its wire to ``clkbuf_delay_47`` at (56.7, 111.8) um reads 351.7 ps at the fast corner on
+global-route parasitics. The placement estimate takes every clock wire on M5 and saw none of it. The
+same probe with ``set_routing_layers -clock M4-M6`` gave identical figures, so that setting did not
+act on these nets. The gated branches need buffer trees of their own, built around the SRAMs, before
+the partition is routed in detail.
+
+The incremental route after the repair had not ended after 40 minutes when the session's runs
+stopped, so run 23 left no database. No detailed routing of the frozen RTL has run.

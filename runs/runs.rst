@@ -30,6 +30,7 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Cells 
 20  tile_column  6ce5a78+ (4) clock tree  -0.7      -0.00      -47.9      68,688   -         -        -         -     rtl_freeze
 21  tile_column  713cf14 (4)  placed      -78.9     -1.06      -15.8      53,553   8,092     48.99    -         -     partition_route
 22  tile_column  a71622b (4)  clock tree  -8.9      -0.05      8.8        71,014   9,303     52.27    -         -     partition_route
+23  tile_column  b4e61e4 (4)  global rt.  -53.9     -0.16      -146.9     -        -         -        0         -     partition_route
 === ============ ============ =========== ========= ========== ========== ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -48,3 +49,5 @@ their cell area and utilization count them.
 Runs 19 and 20 are scratch runs of the frozen RTL outside the level's build folder. Run 20's
 cell count includes taps and its 7,905 hold buffers; its global routing was stopped during hold
 repair (see its record).
+Run 23 ran in a scratch folder and was stopped in its last incremental route, so its figures are
+the repair's own and it left no database.
