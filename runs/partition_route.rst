@@ -247,5 +247,5 @@ same probe with ``set_routing_layers -clock M4-M6`` gave identical figures, so t
 act on these nets. The gated branches need buffer trees of their own, built around the SRAMs, before
 the partition is routed in detail.
 
-The incremental route after the repair had not ended after 40 minutes when the session's runs
-stopped, so run 23 left no database. No detailed routing of the frozen RTL has run.
+The incremental route after the repair had not ended after 50 minutes, and we stopped it, so run 23
+left no database. No detailed routing of the frozen RTL has run.
