@@ -20,7 +20,22 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The SRAMs block M1 to M4 only, so the core's M5 and M6 straps cross them and drop onto their
-# M4 supply pins. Every macro of the partition is unrotated or mirrored.
-define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {2 2 2 2} -default
+# The SRAMs block M1 to M4 only, so M5 straps cross them and drop onto their M4 supply pins, and
+# the core's M6 straps join those. Every macro of the partition is unrotated or mirrored.
+# Over the bank SRAMs the M5 straps are at 5.4 um and not at the core's 1.8 um. M5 is the only
+# vertical layer there, and the write data of both pixel buffers runs from the gather logic down
+# over the CDEF and stripe stacks, where the denser straps held global routing in congestion
+# rounds for 43 minutes (see the run records).
+# The bank grid has no halo. With a halo of 2 um the core's straps and their M2 vias stopped short
+# of the macro, so the rows above each stack were fed along their rails alone, and the drop rose
+# from 0.29% to 0.48%.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -orient {R0 MY} \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# The context SRAM keeps the core's straps.
+define_pdn_grid -name context_sram -voltage_domains CORE -macro -orient {R0 MY} -halo {2 2 2 2} \
+  -default
+add_pdn_connect -grid context_sram -layers {M4 M5}

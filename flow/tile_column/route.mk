@@ -2,9 +2,10 @@
 # Repair with global-route parasitics and five rounds of antenna repair are the flow's own. The
 # hook after it writes the stage's timing at both corners and its area. The platform holds back
 # 25% of each layer, which left an overflow of one track in gcells of three to five tracks along
-# the SRAM edges after 15 rounds (see the run records). With the M5 straps at 1.8 um, a reserve of
-# 15% took 43 minutes of rounds to clear the mouth of the channel between the CDEF SRAM stacks, and
-# 10% cleared it in six, so global routing holds back 10%, as at the top.
+# the SRAM edges after 15 rounds (see the run records). With the M5 straps at 1.8 um over the SRAMs
+# too, a reserve of 15% took 43 minutes of rounds at the tops of the CDEF and stripe stacks, and 10%
+# took 14 rounds. With the SRAM grid's own straps at 5.4 um, 15% clears in 17 rounds and 10% in 10.
+# Global routing holds back 10%, as at the top.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 export GRT_LAYER_ADJUSTMENT = 0.10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route.tcl
