@@ -106,8 +106,10 @@ endef
 # and hooks.
 # $(1) level
 BACKEND_CORES := 8
-# The timing ECO repairs a routed database with at most this many failing endpoints.
-ECO_MAX_ENDPOINTS := 50
+# The timing ECO repairs a routed database with at most this many failing endpoints. The global
+# route of run 27 left 0.87 ns of setup over its endpoints at -10.6 ps worst, a few hundred small
+# misses that sizing fixes in place; more than this needs a change before routing.
+ECO_MAX_ENDPOINTS := 400
 
 define backend_rules
 $$($(1)_DIR)/cts.hash: $$($(1)_RESULTS)/3_place.odb FORCE
