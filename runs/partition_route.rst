@@ -412,3 +412,27 @@ found.
 We started a detailed route of run 27 on twelve threads to see its first pass: the initial
 iteration took 11 min 19 s and 25.8 GB and ended with 43,370 violations. It was stopped in the
 first optimization iteration, since the grid is not adopted, and left no database.
+
+The SRAM grid without a halo (ad69eab)
+--------------------------------------
+
+The worst cell of the 5.4 um grid lies in the row just above the 2 um halo that the grid gave the
+bank SRAMs. The halo cut the core's M2 rails short of the stacks and removed the M2 to M5 vias in
+the halo rows, so each rail in the rows beside a stack was fed from its far end only. Adding an
+M2-to-M5 connection to the SRAM grid left the via count and the drop unchanged (0.476%). With the
+bank grid's halo at zero the core's straps run up to the SRAM edge and the rails keep their vias.
+Sign-off's ``ir`` on run 16 with the grid rebuilt:
+
+=================================== ============== ==============
+Grid on run 16's database           VDD            VSS
+=================================== ============== ==============
+1.8 um straps everywhere            0.287%         0.300%
+5.4 um over the bank SRAMs, 2 um    0.476%         -
+halo
+5.4 um over the bank SRAMs, no      0.286%         0.289%
+halo (ad69eab)
+=================================== ============== ==============
+
+The context SRAM keeps the default halo, since its grid connects M4 to M5 only. The flow takes this
+grid from ad69eab on. The routing figures of run 27 were made with the 2 um halo, and the first
+route with the new grid is the ``make signoff`` run of record (run 28).
