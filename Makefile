@@ -304,12 +304,13 @@ ci-flow: xcheck
 	$(MAKE) --no-print-directory memory-map-test
 
 # LAYOUT PICTURE
-# The README's picture of the routed top. The GUI needs a display, which xvfb-run provides.
-doc/pinnacle_ctx_routed.png: $(pinnacle_ctx_RESULTS)/6_final.odb scripts/layout_image.tcl
+# Pictures of the routed top (README) and partition (doc). The GUI needs a display, which xvfb-run
+# provides.
+doc/%_routed.png: $(BUILD)/%/results/6_final.odb scripts/layout_image.tcl
 	IMAGE_ODB=$< IMAGE_PNG=$(PROJECT)/$@ IMAGE_WIDTH=900 xvfb-run -a openroad -no_init -gui -exit scripts/layout_image.tcl
 
 .PHONY: image
-image: doc/pinnacle_ctx_routed.png
+image: doc/pinnacle_ctx_routed.png doc/tile_column_routed.png
 
 # FURTHER RULES
 include $(sort $(wildcard mk/*.mk))
