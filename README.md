@@ -120,7 +120,7 @@ each that decided something.
 | `make signoff` | both levels from this checkout to GDS in phases that resume after a stop, the sign-off command on each (with `--record` unless `SIGNOFF_RECORD=` is given), and the project's own checks, with a verdict line for each at the end; it takes hours and runs outside CI |
 | `make bench` | the bench alone, through the sign-off command |
 | `make memory-map-test` | every logical row, context word, left-context entry and seam word written and read through the top's ports on the RTL (Icarus), with each sample checked at its place in the memory map. Its tables are generated from the memory map document. It runs in `make ci` and `make signoff`. |
-| `make image` | the layout picture above |
+| `make image` | the pictures of the routed top (above) and of the routed partition (`doc/tile_column_routed.png`) |
 
 `make kit` runs `scripts/setup_kit.sh`, which builds the run-time ASAP7 platform under
 `build/kit/asap7` from the installed one, and every flow step reads that copy. It links each file
