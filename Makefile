@@ -11,7 +11,15 @@ NUM_CORES := 4
 STAMP := flow/scripts/stamp.sh
 
 # DFFHQx4 has no scan twin. The platform's own list is repeated because it sets the variable itself.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform bans every xp cell for its pin access, and with them the hold buffers HB1xp67 to
+# HB4xp67, which have one input each. Those are let back in after synthesis. The partition's input
+# ports need 40 to 60 ps of hold delay on every bit, which HB4xp67 gives in one cell (67 ps at SS)
+# where three BUFx2 crowded the context port's pins until detailed routing stalled (run 28).
+XP_CELLS := A2O1A1I A2O1A1O1I AOI21 AOI211 AOI22 AOI221 AOI222 AOI31 AOI311 AOI32 AOI321 AOI322 AOI33 \
+  AOI331 AOI332 AOI333 HA INV MAJI NAND2 NAND3 NAND4 NAND5 NOR2 NOR3 NOR4 NOR5 O2A1O1I OAI21 OAI211 \
+  OAI22 OAI221 OAI222 OAI31 OAI311 OAI32 OAI321 OAI322 OAI33 OAI331 OAI332 OAI333 XNOR2 XOR2
+SYNTH_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE_CELLS := *x1p*_ASAP7* $(addsuffix xp*_ASAP7*,$(XP_CELLS)) SDF* ICG* DFFHQx4*
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -51,10 +59,10 @@ $(1)_RESULTS := $(BUILD)/$(1)/results
 $(1)_COMMON := flow/$(1)/config.mk $(KIT)/.ready $(2)
 
 $$($(1)_DIR)/yosys.hash: $(KIT)/.ready $(2) FORCE
-	@$(STAMP) $$@ $$($(1)_COMMON) flow/$(1)/synth.mk $(RTL) -s "$(DONT_USE_CELLS)"
+	@$(STAMP) $$@ $$($(1)_COMMON) flow/$(1)/synth.mk $(RTL) -s "$(SYNTH_DONT_USE_CELLS)"
 
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_DIR)/yosys.hash
-	$$(call orfs,$(1),do-yosys-canonicalize do-yosys)
+	$$(call orfs,$(1),do-yosys-canonicalize do-yosys DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)')
 	cp $$@ $$($(1)_RESULTS)/1_synth.v
 	scripts/check_macros.sh $$($(1)_RESULTS)/1_synth.v
 
@@ -68,7 +76,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_DIR)/synth.hash
 
 $$($(1)_DIR)/floorplan.hash: $$($(1)_RESULTS)/1_synth.odb FORCE
 	@$(STAMP) $$@ $$($(1)_COMMON) $$($(1)_DIR)/synth.hash flow/$(1)/floorplan.mk \
-	  $$(wildcard flow/$(1)/*.tcl) flow/scripts/scan_swap.tcl
+	  $$(wildcard flow/$(1)/*.tcl) flow/scripts/scan_swap.tcl -s "$(DONT_USE_CELLS)"
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/floorplan.hash
 	$$(call orfs,$(1),do-floorplan)

@@ -436,3 +436,132 @@ halo (ad69eab)
 The context SRAM keeps the default halo, since its grid connects M4 to M5 only. The flow takes this
 grid from ad69eab on. The routing figures of run 27 were made with the 2 um halo, and the first
 route with the new grid is the ``make signoff`` run of record (run 28).
+
+Run 28: the first ``make signoff`` from a clean checkout
+--------------------------------------------------------
+
+Run 28 is ``make signoff`` on a fresh clone of b0c118b with an empty build folder (the grid of
+ad69eab, the ECO bar raised to 400 endpoints). It is the first partition of the frozen RTL routed
+in detail, and the first whose databases come from ``make`` alone.
+
+================================================ ======================== ========================
+tile_column                                      Run 27 (scratch)         Run 28 (``make signoff``)
+================================================ ======================== ========================
+After the tree and its repair, setup / hold      -0.5 / +9.9 ps           -2.6 / +7.6 ps
+Hold buffers of the tree stage                   -                        3,881
+Global route, extra rounds                       8                        8
+Global route, wire length                        830,137 um               830,653 um
+Setup after the setup repair                     -                        +0.1 ps, 0 endpoints
+Hold at the start of the hold repair             -                        -37.6 ps, TNS -9.1 ns
+Stage report after hold repair, setup / hold     -10.6 ps, TNS -0.87 ns / -42.6 ps, TNS -1.38 ns /
+                                                 +7.3 ps                  +7.9 ps
+Hold buffers of the global-route repair          -                        254
+Utilization                                      52.76%                   52.91%
+================================================ ======================== ========================
+
+The global route again cleared its overflow in eight rounds at the 10% reserve, so the grid
+without a halo costs the route nothing. Setup was met after the setup repair, and the hold repair
+that followed pushed the row write path's seam data registers back to -42.6 ps:
+
+::
+
+   Startpoint: u_rw.seam_addr[1]$_DFF_P_      clock network delay 452.6
+   Endpoint:   u_rw.seam_data[28]$_DFF_P_     clock network delay 369.9
+   wire16870/Y (BUFx16f)  34.5 fF  240.6 ps slew  79.6 ps wire  _60813_/A2
+   -42.6   slack (VIOLATED)
+
+The capture register sees its clock 83 ps before the launch register, and two long wires with 240
+ps of slew take 160 ps. 110 endpoints miss, all in ``u_rw``. The ECO stage repairs these on the
+routed database.
+
+We counted the cells that the hold buffers of the global-route database drive, other than hold
+buffers. Scan inputs are now few:
+
+============================== ==========
+Hold buffer chain ends at      Count
+============================== ==========
+a logic input (A, A1, B, ...)  2,565
+a register's D                 739
+an SRAM's ``wd_in``            321
+a register's SI                323
+other (SE, ``addr_in``)        16
+============================== ==========
+
+Most hold buffers sit on functional paths between clock groups of different delay, and on the
+SRAM write data, whose clock comes 20 ps early. Finding 1 of the first pass (about 6,000 on scan
+inputs) is fixed. The total is still several thousand, against a few hundred that a tree with
+tighter group skew would need.
+
+The detailed route came down from 51,874 violations after its first pass to 367 after fourteen
+iterations, and then stood at 367 for three iterations of five minutes each:
+
+::
+
+   51874 20077 18344 3730 2112 1935 1677 1555 1423 1359 916 806 656 550 367 367 367 2714 729
+
+The router's reports place more and more of what is left at the south edge under the context
+port's pins (x 24 to 44 um, y 0 to 12 um): 1,470 of 1,935 after iteration 5, 836 of 916 after
+iteration 10 and 365 of 367 after iteration 15.
+
+::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Short               17      1     35      0     19      0      6      0      0
+   eolKeepOut          18      0     33      0     60      0     30      0      9
+   Metal Spacing        4      0     58      0      4      0      5      0      2
+
+A probe of the global-route database counts 127 pins on M3 and 1,516 cells in the 20 x 12 um box
+around that square, 77% of its area, and 760 of the cells are hold buffers. 155 of their chains
+start at the context port's input buffers and end at ``u_ctx.request_data``, and most of the rest
+start at ``u_ctx.u_bank.writeback_data``. An input's minimum delay is 0 from the clock arrival of
+the reference register, so its hold check carries the 5% derates on both clock paths below their
+common point, about 30 ps on a 440 ps tree, with the 8 ps hold uncertainty. Each of the 256 request
+bits therefore needs 40 to 60 ps of delay, which the repair builds from three ``BUFx2`` at 24 ps
+each at SS, all beside the pins. The kit's hold buffers (``HB1xp67`` to ``HB4xp67``, 67 ps for
+``HB4xp67`` at SS in 0.10 um2 against 0.22 um2 for three ``BUFx2``) fall under the platform's ban
+of every ``xp`` cell.
+
+We stopped run 28 in its nineteenth iteration (729 violations after a wider rip-up) after 1 h
+54 min of detailed routing, so it left no routed database and no sign-off figures.
+
+Run 29: the kit's hold buffers
+------------------------------
+
+Run 29 took run 28's placement in a scratch folder and ran the tree and global route again with the
+platform's ban on ``xp`` cells lifted for ``HB1xp67`` to ``HB4xp67`` only (the ban stays in
+synthesis). The repair took ``HB4xp67_ASAP7_75t_R`` for every hold buffer.
+
+================================================ ======================== ========================
+tile_column                                      Run 28                   Run 29 (hold buffers)
+================================================ ======================== ========================
+After the tree and its repair, setup / hold      -2.6 / +7.6 ps           -1.5 / +9.0 ps
+Hold buffer cells at global route                5,788 (``BUFx2``)        2,941 (``HB4xp67``)
+Cells / cell area at global route                60,397 / 8,623 um2       57,535 / 8,493 um2
+Utilization                                      52.91%                   52.55%
+Global route, extra rounds                       8                        7
+Cells in the box at the context port's pins      1,516 (77% of its area)  957 (63%)
+Hold buffers in that box                         760                      220
+Stage report, setup                              -42.6 ps, TNS -1.38 ns   -21.3 ps, TNS -6.26 ns
+Stage report, hold SS / FF                       +28.8 / +7.9 ps          +25.4 / +10.0 ps
+================================================ ======================== ========================
+
+The pin access step of the global route found access points for every hold buffer. The hold fix
+halves the cells that it adds and empties the square where run 28's route stalled. The setup figure
+moved for another reason. A probe of run 29's global route finds 1,024 of its failing endpoints in
+the left-context store:
+
+::
+
+   Startpoint: seq_frame_start (input port clocked by core_clk)   clock network delay 440.1
+   Endpoint:   u_ctx.u_left.g_copy[0].g_word[3].g_field[2].field[23]$_DFF_P_   clock 345.1
+   -21.3   slack (VIOLATED)
+
+``seq_frame_start`` clears all 2,048 left-context flops within its 500 ps budget, and these flops
+take their clock 95 ps before the reference register of the port budgets. Run 28's repair had
+closed the same paths, so the buffer tree of this net comes out differently from run to run. It
+needs a tree of its own, or the left-context flops need their clock lined up with the gated
+groups. With more failing endpoints than the ECO's bar, run 29's route would reach sign-off with
+these misses.
+
+The flow takes the hold buffers from this commit on. We started run 29's detailed route on twelve
+threads to see whether it clears the square at the pins.

@@ -39,6 +39,11 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 26  tile_column  03a7be9 (4)  global rt.  -166.1    -0.35      -75.0      -         -        -         -        0         -     partition_route
 27  tile_column  bcdd2e8+ (4) clock tree  -0.5      -0.00      9.9        -         -        -         -        -         -     partition_route
 27  tile_column  bcdd2e8+ (4) global rt.  -10.6     -0.87      7.3        4,716     59,527   8,568     52.76    0         -     partition_route
+28  tile_column  b0c118b (4)  clock tree  -2.6      -0.01      7.6        3,881     -        -         -        -         -     partition_route
+28  tile_column  b0c118b (4)  global rt.  -42.6     -1.38      7.9        5,788     60,397   8,623     52.91    0         -     partition_route
+28  tile_column  b0c118b (4)  det. route  -         -          -          -         -        -         -        -         729   partition_route
+29  tile_column  b0c118b+ (4) clock tree  -1.5      -          9.0        -         -        -         -        -         -     partition_route
+29  tile_column  b0c118b+ (4) global rt.  -21.3     -6.26      10.0       2,941     57,535   8,493     52.55    0         -     partition_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -66,3 +71,9 @@ last two changes). Their global-route rows are the repair's own figures: both re
 during hold fixing, and the setup figure is the end of the setup repair. Run 27 ran in a scratch
 folder with the SRAM grid of its record given on make's command line; its global-route row is the
 stage's own report.
+
+Run 28 is ``make signoff`` on a clean clone of b0c118b with an empty build folder. It was stopped
+in the nineteenth iteration of detailed routing, whose last count the DRC column gives. Its
+clock-tree row gives the repair's own count of hold buffers, and the global-route rows of runs 28
+and 29 the hold buffers in the stage's database. Run 29 took run 28's placement in a scratch folder
+with the kit's hold buffers allowed, as the flow does from the commit that records it.
