@@ -14,25 +14,33 @@ SRAM pairs in the band above them, the north-east keep-out and the empty east si
 
 ## State
 
-The design is in its second pass. Both levels were routed to GDS on the RTL before the freeze
-(a511137), and a full sign-off run of each was made. Neither level is signed off. The RTL is **frozen
-at 6ce5a78**, which makes the changes that the first routed partition called for (see the
-specification's RTL freeze section).
+The design is in its second pass and is **not signed off**. Both levels were routed to GDS on the
+RTL before the freeze (a511137), and a full sign-off run of each was made. The RTL is **frozen at
+6ce5a78**, which makes the changes that the first routed partition called for (see the
+specification's RTL freeze section). No level of the frozen RTL has been routed in detail yet.
 
-On the frozen RTL the partition has reached global routing with a reworked clock tree (runs 24 to
-26, runs/partition_route.rst). Scan chains now follow the clock gates, gated branches keep off the
-SRAMs (a gate with registers on several sides of an SRAM is copied once a side), and the tree is
-lined up on global-route parasitics. Hold buffers fell from 10,473 (run 22) to 4,038, and after the
-repair at global route 57 endpoints miss setup, by up to 166 ps, against 2,123 in run 25. What is
-left are SRAM data wires that the global route takes round the crowded stack tops. With coarser M5
-straps over the bank SRAMs (run 27, scratch) the global route met setup within 10.6 ps and hold,
-but that grid read 0.476% of static drop on VDD against the partition's 0.4%, so it is not adopted. No detailed route
-of the frozen RTL exists yet, so the routed figures below are still those of the first pass. The
-top's tree hooks are balanced against the partition's views (tried on run 16's views) and its grid
-and bump map are resized (estimated on run 18's database), both in scratch folders, and the top
-has not been rebuilt.
-`make signoff` has been rewritten to run in phases and resume, but it has not run from a clean
-checkout. Every miss stands in `signoff/pending` with its figure.
+`make signoff` has run once from a clean checkout (run 28, b0c118b, an empty build folder). It took
+the partition through synthesis, placement, the clock tree and global routing in one hour: after
+the tree setup -2.6 ps and hold +7.6 ps, and the global route without overflow in eight rounds at
+-42.6 ps of setup with hold met. The detailed route then stalled at 367 violations, 365 of them in
+one square under the context port's pins, where 760 hold buffers on the port's inputs stood. We
+stopped it after 1 h 54 min, so run 28 left no routed database and no sign-off figures, and the top
+was not rebuilt (runs/partition_route.rst).
+
+The flow now takes the kit's hold buffers (`HB4xp67`, one cell for three `BUFx2`). On run 28's
+placement (run 29, scratch) the hold cells fell from 5,788 to 2,941 and the square at the pins from
+77% to 63% full, with hold met and no overflow at global routing. Its global route misses setup by
+21.3 ps on 1,024 left-context flops, which `seq_frame_start` clears within its 500 ps budget while
+their clock comes 95 ps before the budgets' reference register. That net needs a tree of its own or
+those flops a later clock, and the next `make signoff` follows. Run 29's detailed route was running
+when this commit was made and its result is not recorded here.
+
+The partition's grid now has coarser M5 straps over the bank SRAMs and no halo round them
+(ad69eab). The global route cleared overflow in eight rounds with it (runs 27 and 28), and the
+sign-off `ir` check read 0.286% on VDD and 0.289% on VSS on run 16 with this grid rebuilt. The
+top's tree hooks (tried on run 16's views) and its grid and bump map (estimated on run 18's
+database) were made in scratch folders and wait for the top's rebuild. Every miss stands in
+`signoff/pending` with its figure.
 
 Routed figures come from run 16 (partition, RTL a511137, back-end settings of 5a88870) and run 18
 (top, 5a88870 and the settings of the commits after it, with its tree built against the views of
@@ -60,10 +68,10 @@ are typical only, so every timing figure is an estimate.
 | Top setup WNS, slow, routed | >= 0 | -266.8 ps (open, the partitions' own input paths) | run 18, sign-off `slack` |
 | Flat timing, setup / hold | >= 0 | -181.0 ps / -73.2 ps (open) | `check-flat-timing`, runs 16 and 18 |
 | Top hold WNS, routed | >= 0 | -55.6 ps at SS, -41.9 ps at FF (open) | run 18, sign-off `slack` |
-| Static IR drop, partition | <= 0.4% | 0.99% VDD, 0.79% VSS (open); 0.287% / 0.300% with the grid of 713cf14 on run 16's database | run 16, sign-off `ir` |
+| Static IR drop, partition | <= 0.4% | 0.99% VDD, 0.79% VSS (open); 0.286% / 0.289% with the grid of ad69eab on run 16's database | run 16, sign-off `ir` |
 | Static IR drop, top, from the bump map | <= 1.6% | 2.29% VDD, 2.46% VSS (open); estimate 0.94% / 0.91% with each partition's power and the grid and bump map of 56335eb, not yet routed | run 18, sign-off `ir` (estimate on run 18 with the grid rebuilt) |
 | Partition insertion delay and skew | - | 317-455 ps, 137 ps at SS; 205-301 ps, 96 ps at FF | run 16, `clock-report-tile_column` |
-| Partition clock tree, frozen RTL | - | after the tree: setup -0.9 ps, hold +8.0 ps, 4,038 hold buffers (10,473 in run 22); at global route after repair: setup -166.1 ps on 57 endpoints, hold -75.0 ps before its repair | run 26, 03a7be9; runs/partition_route.rst |
+| Partition clock tree, frozen RTL | - | after the tree: setup -2.6 ps, hold +7.6 ps; at global route: setup -42.6 ps, hold met, 5,788 hold buffer cells (10,473 in run 22); with the kit's hold buffers 2,941 and setup -21.3 ps | runs 28 (`make signoff`, b0c118b) and 29 (scratch); runs/partition_route.rst |
 | Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, 7016291 |
 | Router violations | 0 | detailed router 0 at both levels; sign-off's own routing check 0 at the partition, 14,104 markers at the top from patches that the ECO stage dropped (fixed in 4231f67, 0 on run 18 rebuilt; open until the top is rebuilt) | runs 16 and 18 |
 | SLVT share | <= 35% | 8.97% partition, 6.61% top | `check-slvt-*`, runs 16 and 18 |
@@ -90,10 +98,12 @@ each that decided something.
 - Three mutants survive (5, 105 and 26 in runs/mutants.rst), because they change only what the
   documents leave free. The bench cannot see the gather entries, so the held read cycles are
   checked in the stated cases only.
-- At the partition's global route, SRAM write and read data wires go round the stack tops, where
-  M5 is the only vertical layer and its straps stand at 1.8 um. The worst reads 356 ps of wire
-  and 801 ps of slew (run 26). A coarser M5 grid over the SRAMs relieves it at a cost in static
-  drop that is estimated only.
+- The partition's port inputs need 40 to 60 ps of hold delay on every bit, because their minimum
+  delay of 0 counts from a reference register and the 5% derates apply below the common clock
+  point. The hold buffers crowd the context port's pins (runs 28 and 29).
+- `seq_frame_start` clears 2,048 left-context flops within its 500 ps budget, and those flops take
+  their clock about 95 ps early. The repair closes these paths in one run and not in the next
+  (runs 28 and 29).
 - Clock gates sit up to about 200 ps before their registers, which their enable paths lose.
 - The partition's register skew reads about 107 ps on placement estimates after the tree (run 25).
 - The top's grid and bump map of 56335eb rest on an estimate (0.94% VDD, 0.91% VSS on run 18 with
