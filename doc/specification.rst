@@ -361,6 +361,15 @@ SRAM clock to output and 55 ps of setup, the partition keeps 500 ps for the requ
 the returning data, and the top the rest. In ``shift`` every partition port has 3,060 ps in and
 3,070 ps out.
 
+Every input has a minimum delay of 0 from the clock arrival of the reference register, and the
+input path gets no common-path credit, so its hold check carries the 5% derates on both clock
+paths. On a tree of about 440 ps at SS that is about 30 ps, and with the 8 ps of hold uncertainty
+and the flop's hold time each input bit needs 40 to 60 ps of delay before its first register. The
+flow builds it from the kit's ``HB4xp67`` hold buffers (67 ps at SS), one a bit, since three
+``BUFx2`` a bit crowded the 256 context request pins (runs 28 and 29). The same derates take about
+40 ps from the setup budget of every input, which is what makes ``seq_frame_start`` the critical
+input: it clears 2,048 left-context flops within its 500 ps.
+
 Latency
 ~~~~~~~
 
