@@ -433,7 +433,9 @@ Known weaknesses
   routing (run 23). The gated branches need buffered trees of their own.
 * The top's grid and bump map of 56335eb are judged by an estimate only (0.94% VDD and 0.91% VSS on
   run 18 with the grid rebuilt). The top has not been routed with them.
-* The partition's M5 straps at 1.8 um crowd the mouth of the channel between the CDEF SRAM stacks.
+* Every partition input needs 40 to 60 ps of hold delay a bit, and ``seq_frame_start`` clears
+  2,048 left-context flops within its budget. Neither has been seen on a routed partition of the
+  frozen RTL yet (runs 28 and 29).
 * The via pitches of the grids above M6 come from notes and a windowed DRC, not from a full run.
 * Three mutants survive, because they change only what the documents leave free. The bench cannot
   see the gather entries, so the held read cycles are checked in the stated cases only.
