@@ -563,5 +563,24 @@ needs a tree of its own, or the left-context flops need their clock lined up wit
 groups. With more failing endpoints than the ECO's bar, run 29's route would reach sign-off with
 these misses.
 
-The flow takes the hold buffers from this commit on. We started run 29's detailed route on twelve
-threads to see whether it clears the square at the pins.
+The flow takes the hold buffers from this commit on. Run 29's detailed route on twelve threads
+came down faster than run 28's, and its report after iteration 5 has no violation in the square at
+the pins:
+
+=============================== ========== ========== ========== ========== ========== ==========
+Violations after iteration      0          1          2          3          4          5
+=============================== ========== ========== ========== ========== ========== ==========
+Run 28                          51,874     20,077     18,344     3,730      2,112      1,935
+Run 29                          49,417     17,402     15,291     2,410      849        560
+=============================== ========== ========== ========== ========== ========== ==========
+
+========================================== ==================== ====================
+Iteration 5, where the violations lie      Run 28               Run 29
+========================================== ==================== ====================
+Square at the context port's pins          1,470                0
+Above the CDEF stack (x 50-100, y 105-135)  445                  550
+========================================== ==================== ====================
+
+In run 28 the router cleared the cluster above the CDEF stack by iteration 15 (80 after iteration
+10, 2 after iteration 15). Run 29's route was still running when this record was written, and its
+end is not recorded here.

@@ -32,8 +32,9 @@ placement (run 29, scratch) the hold cells fell from 5,788 to 2,941 and the squa
 77% to 63% full, with hold met and no overflow at global routing. Its global route misses setup by
 21.3 ps on 1,024 left-context flops, which `seq_frame_start` clears within its 500 ps budget while
 their clock comes 95 ps before the budgets' reference register. That net needs a tree of its own or
-those flops a later clock, and the next `make signoff` follows. Run 29's detailed route was running
-when this commit was made and its result is not recorded here.
+those flops a later clock, and the next `make signoff` follows. Run 29's detailed route reached
+560 violations after five iterations (run 28: 1,935), none at the pins, and was still running when
+this commit was made.
 
 The partition's grid now has coarser M5 straps over the bank SRAMs and no halo round them
 (ad69eab). The global route cleared overflow in eight rounds with it (runs 27 and 28), and the
