@@ -289,7 +289,7 @@ Register arrival FF, skew (ps)           244-285, 41    295-392, 97    247-356, 
 Worst clock-pin slew, typical (ps)       -              33.5           44.8
 Global route, extra rounds, wire         6, 951,236 um  10, 863,394 um 14, 878,442 um
 Setup after the repair at global route   -53.9          -75.1          -179.6
-Hold at global route                     -146.9 (end)   -24.5 (stopped) -174.1 (start)
+Hold at global route                     -146.9 (end)   -24.5, stopped -174.1 (start)
 ======================================== ============== ============== ==============
 
 Arrivals and slew are on placement estimates after the tree's repair (clock_report on the tree's
