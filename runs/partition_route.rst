@@ -582,5 +582,6 @@ Above the CDEF stack (x 50-100, y 105-135)  445                  550
 ========================================== ==================== ====================
 
 In run 28 the router cleared the cluster above the CDEF stack by iteration 15 (80 after iteration
-10, 2 after iteration 15). Run 29's route was still running when this record was written, and its
-end is not recorded here.
+10, 2 after iteration 15). Run 29 went on to 387, 316, 221, 196, 168, 93 and 53 after iterations 6
+to 12 (run 28: 1,359 after iteration 9). It was still running when this record was written, and
+its end is not recorded here.

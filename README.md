@@ -33,8 +33,8 @@ placement (run 29, scratch) the hold cells fell from 5,788 to 2,941 and the squa
 21.3 ps on 1,024 left-context flops, which `seq_frame_start` clears within its 500 ps budget while
 their clock comes 95 ps before the budgets' reference register. That net needs a tree of its own or
 those flops a later clock, and the next `make signoff` follows. Run 29's detailed route reached
-560 violations after five iterations (run 28: 1,935), none at the pins, and was still running when
-this commit was made.
+560 violations after five iterations (run 28: 1,935), none at the pins, and 53 after twelve, and
+was still running when this commit was made.
 
 The partition's grid now has coarser M5 straps over the bank SRAMs and no halo round them
 (ad69eab). The global route cleared overflow in eight rounds with it (runs 27 and 28), and the
