@@ -585,3 +585,62 @@ In run 28 the router cleared the cluster above the CDEF stack by iteration 15 (8
 10, 2 after iteration 15). Run 29 went on to 387, 316, 221, 196, 168, 93 and 53 after iterations 6
 to 12 (run 28: 1,359 after iteration 9). It was still running when this record was written, and
 its end is not recorded here.
+
+Run 29's detailed route ended with the session that ran it, after iteration 12.
+
+Port buffers at their pins (runs 30 and 31)
+-------------------------------------------
+
+The probe of run 29 above read the 95 ps against the port budgets' reference register, whose own
+clock (443.4 ps late at SS) stands at the registers' mean at global route. A second probe of the
+same database (the arrival of every register clock pin, late, SS) puts the mean at 442.6 ps and the
+left-context flops' mean at 427.5 ps: these flops are 15 ps early on average, and the failing ones
+up to about 55 ps once the early derate is counted. The larger part lay in the data path:
+
+::
+
+   PIN  seq_frame_start  at x 63.5, y 231.8 um (north edge)
+   INST input659 (the port buffer, BUFx2)       x 61.3, y 108.8 um
+   left-context flops                           x 4.0 to 51.7, y 1.4 to 122.3 um
+                                                                   delay (ps, SS)
+   seq_frame_start (in)   the top's driver on 31.3 fF of wire      78.5
+   input659/Y             BUFx2 sized up to BUFx12f by the repair  40.4
+   _63231_/Y              OR3x4 (!rst_n || frame_start || sbrow_end) 62.0
+   place13717 .. place13580  four buffers and the field's NOR2    150.9
+
+The global placer pulls each port buffer to its loads, so the buffer of ``seq_frame_start`` stood
+125 um from its pin and the top's driver drove that wire. The specification's port budgets count a
+port's buffer at its pin with 5 fF of load. On run 29's detailed placement 149 of 1,271 port
+buffers stood more than 15 um from their pins: seam read data, row-write and restoration data,
+scan outputs, the sequencer's controls.
+
+Fix: the hook before the placement's repair (``flow/scripts/port_buffers.tcl``) moves every port
+buffer that stands more than ``PORT_BUFFER_SPAN`` (10 um) from its pin to the core's edge beside
+the pin, and a moved input buffer becomes ``BUFx12f`` in its own threshold voltage, since it now
+drives the wire. The repair and legalization follow as before. On run 28's global placement, with
+the hook (scratch, 3 threads), 222 of 1,227 port buffers moved. Before the tree's repair the path
+above reads 708.8 ps at the OR3's output against 728.0 ps without the hook, and the placed TNS
+-0.82 ns against -0.92 ns.
+
+Run 30 is ``make signoff`` on a clean clone of 7b0717b (the flow before this hook) with an empty
+build folder; run 31 took run 28's global placement in a scratch folder with the hook and the
+flow of run 30 from there on.
+
+================================================ ======================== ========================
+tile_column                                      Run 30 (7b0717b)         Run 31 (port buffers)
+================================================ ======================== ========================
+After the tree and its repair, setup / hold      -4.2 / +10.0 ps          -0.8 / +9.0 ps
+Global route, extra rounds to no overflow        9                        8
+Stage report, setup (SS)                         -25.3 ps, TNS -0.30 ns   -4.8 ps, TNS -0.01 ns
+Stage report, hold SS / FF                       +26.4 / +10.0 ps         +30.0 / -0.2 ps
+Hold buffer cells (``HB4xp67``) at global route  2,912                    1,973
+Cells / utilization at global route              56,410 / 52.23%          56,595 / 52.32%
+Worst setup path                                 ``u_rw.seam_addr`` to    ``u_lr_gather`` mask to
+                                                 ``u_rw.seam_data``       the stripe SRAM ``wd_in``
+================================================ ======================== ========================
+
+No left-context flop fails in either run at global route. Run 30's worst path is internal to the
+row-write path, with two wires of 47 and 68 ps between placement buffers; run 31's worst three
+endpoints read -4.8, -4.0 and -0.4 ps. The hook also cut the hold buffers by a third, since the
+wire behind each moved input buffer now gives the hold delay that buffers had given. The flow takes
+the hook from the commit that records this; run 30 goes on with the flow of 7b0717b.
