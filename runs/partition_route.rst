@@ -641,6 +641,6 @@ Worst setup path                                 ``u_rw.seam_addr`` to    ``u_lr
 
 No left-context flop fails in either run at global route. Run 30's worst path is internal to the
 row-write path, with two wires of 47 and 68 ps between placement buffers; run 31's worst three
-endpoints read -4.8, -4.0 and -0.4 ps. The hook also cut the hold buffers by a third, since the
-wire behind each moved input buffer now gives the hold delay that buffers had given. The flow takes
-the hook from the commit that records this; run 30 goes on with the flow of 7b0717b.
+endpoints read -4.8, -4.0 and -0.4 ps. Run 31 also has a third fewer hold buffers; which of its
+changes made that was not probed, and both runs come from different global placements. The flow
+takes the hook from the commit that records this; run 30 goes on with the flow of 7b0717b.
