@@ -37,14 +37,24 @@ proc stage_figures {stage overflow violations} {
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 
   # WIRES
-  set wire_length 0.0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
+  # The detailed router's own total, from its log and from the ECO's where the ECO routed again.
+  # The database's wire length is not read here: this build's dbWire getLength returns a pointer
+  # to the number, not the number, which stopped run 30's final report.
+  set wire_length -
+  if {![regexp {^[1-4]_|^5_1_} $stage]} {
+    foreach log {5_2_route.log 5_4_eco.log} {
+      set path $::env(LOG_DIR)/$log
+      if {![file exists $path]} {
+        continue
+      }
+      set channel [open $path]
+      foreach {line value} [regexp -all -inline -line {^Total wire length = ([0-9.]+) um\.$} [read $channel]] {
+        set wire_length $value
+      }
+      close $channel
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set wire_length [expr {$wire_length + double([$wire getLength]) / $dbu}]
+    if {$wire_length eq "-"} {
+      error "stage_figures: no total wire length in the detailed router's log"
     }
   }
 
