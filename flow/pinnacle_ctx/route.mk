@@ -12,6 +12,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # -198 ps after the last reroute, no better than without it (run 15). It is left out, and the
 # timing left after routing goes to the ECO stage on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The hook before global routing sets the repair's setup margin from this, for no repair here.
+export GRT_SETUP_MARGIN = 0
 
 # DETAILED ROUTE AND FILL
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,7 +1,7 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Run through the flow's 'run' target on ECO_SOURCE (the routed and filled database), writing
 # ECO_RESULT. The database is extracted and timed at each corner as sign-off times it. It is
-# written unchanged when it has no setup or hold miss, and also when more endpoints than
+# written with only its supply pins connected when it has no setup or hold miss, and also when more endpoints than
 # ECO_MAX_ENDPOINTS miss, since that many misses need a change before routing and an ECO would
 # reroute much of the block. Otherwise repair_timing works on it, only the nets whose pins changed
 # or moved are routed again, and fill and supplies are put back.
@@ -45,6 +45,9 @@ report_worst_slack -min
 set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 if {$misses == 0 || $misses > $::env(ECO_MAX_ENDPOINTS)} {
   puts "eco: $misses endpoints miss setup or hold, the database is written unchanged"
+  # The cells that the tree and the repairs added get their supply pins here as on the repaired
+  # path (run 30: 1,882 supply pins on no net when this stage wrote its source unchanged).
+  global_connect
   write_db $result.odb
   write_sdc -no_timestamp $result.sdc
   exit 0

@@ -14,3 +14,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
+
+# SETUP MARGIN
+# Global-route parasitics read the routed partition optimistic: run 30 read -25.3 ps of setup at
+# global route and -72.9 ps (1,123 endpoints) on the extraction after detailed routing, where long
+# signal and clock wires came out slower. The repair of this stage works to GRT_SETUP_MARGIN ps, so
+# that the routed database reaches the ECO stage with few enough misses for it to repair. The
+# clock tree's and the ECO's repairs keep the flow's margin.
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)

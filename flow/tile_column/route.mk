@@ -18,6 +18,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_INCREMENTAL_REPAIR = 0
 # A cloned clock gate gets its enable and scan enable from unbuffered copies of their nets.
 export SKIP_GATE_CLONING = 1
+# The repair works to this setup margin (ps), for what detailed routing loses (run 30: 48 ps on
+# the worst endpoint from global route to extraction).
+export GRT_SETUP_MARGIN = 40
 
 # DETAILED ROUTE AND FILL
 # Signals stay on M2 to M6 (the config's routing layers). Fill takes the platform's fillers and
