@@ -114,10 +114,11 @@ endef
 # and hooks.
 # $(1) level
 BACKEND_CORES := 8
-# The timing ECO repairs a routed database with at most this many failing endpoints. The global
-# route of run 27 left 0.87 ns of setup over its endpoints at -10.6 ps worst, a few hundred small
-# misses that sizing fixes in place; more than this needs a change before routing.
-ECO_MAX_ENDPOINTS := 400
+# The timing ECO repairs a routed database with at most this many failing endpoints; more than
+# this needs a change before routing. On run 30's routed partition (1,108 setup endpoints, -72.9 ps,
+# TNS -12.1 ns) sizing and threshold-voltage swaps mended all but 30 in 266 s, and 1,585 nets were
+# routed again (runs/partition_route.rst).
+ECO_MAX_ENDPOINTS := 2000
 
 define backend_rules
 $$($(1)_DIR)/cts.hash: $$($(1)_RESULTS)/3_place.odb FORCE

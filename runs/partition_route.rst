@@ -644,3 +644,126 @@ row-write path, with two wires of 47 and 68 ps between placement buffers; run 31
 endpoints read -4.8, -4.0 and -0.4 ps. Run 31 also has a third fewer hold buffers; which of its
 changes made that was not probed, and both runs come from different global placements. The flow
 takes the hook from the commit that records this; run 30 goes on with the flow of 7b0717b.
+
+Run 30 to GDS
+-------------
+
+Run 30 went on from global routing with the flow of 7b0717b. The detailed route on twelve threads
+ended clean after 34 iterations in 1 h 53 min, with a peak of 28.4 GB:
+
+========================= ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Iteration                 0      1      2      3     4     5     9     11    17    21    29    33
+========================= ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Violations after it       47,138 17,530 15,391 2,061 806   450   114   47    36    17    4     0
+========================= ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The ECO stage extracted the routed database and read it as sign-off does:
+
+::
+
+   tns max -12377.51
+   worst slack max -72.93
+   worst slack min 5.30
+   eco: 1123 endpoints miss setup or hold, the database is written unchanged
+
+More endpoints missed than the ECO's bar of 400, so it wrote the database unchanged, and the final
+stage wrote the GDS. The final report then stopped on the wire length
+(``expected floating-point number but got "_907ddf70e3550000_p_uint64_t"``: this build's
+``dbWire getLength`` returns a pointer), so ``make signoff`` ended there, with no views, no top and
+no sign-off runs, and printed every later check as not run. Run 30 therefore gives no figures of
+record.
+
+A probe on the final database with its SPEF (the ECO stage's reading) groups the setup misses:
+
+=============================================== ==========
+Endpoints missing setup, by register group      Endpoints
+=============================================== ==========
+``u_ctx.u_left.g_copy`` (left-context fields)   563
+``u_lr_gather.g_entry``, ``u_cdef_gather``      265
+``u_ctx.u_response.out_data``                   65
+Restoration stripe SRAM ``wd_in`` and ``addr``  90
+``u_lr_read`` / ``u_cdef_read`` snapshots       56
+Others                                          84
+=============================================== ==========
+
+The worst path (-72.9 ps) runs from ``u_rw.seam_addr[0]`` to ``u_rw.seam_data[28]``, both behind
+the head gate of the row-write path, whose registers the tree splits between the gate and its copy
+(``u_icg`` and ``u_icg_clone1``) on two level-2 branches. Launch reaches 427.2 ps, capture 336.2 ps
+with the early derate; the wire from ``clkbuf_2_1_0`` (10 loads, 68.4 fF) to the delay buffer in
+front of the launch leaf reads 67.4 ps at global route and about 80 ps extracted. On the data side,
+two buffered wires read 100 and 85 ps extracted, where the global route's estimate of the same
+kind of wire read 47 ps. On these wires the global route's estimate read about half the extracted
+delay; which share comes from coupling, vias or the layers that the router took was not probed. The
+repair at global route stopped short of what the routed wires need.
+
+Fixes, all for the next run:
+
+- The final report reads the wire length from the detailed router's own total in its log
+  (ea0a5aa).
+- The global route's repair works to a setup margin of 40 ps (``GRT_SETUP_MARGIN``), for the 48 ps
+  that run 30's worst endpoint lost from global route to extraction (ff2a766).
+- The ECO stage connects supply pins also when it leaves the database unchanged (ff2a766): the
+  final database of run 30 had 1,882 supply pins of cells added after the floorplan (tree, delay
+  and repair buffers) on no net, which sign-off's grid check reported.
+- The ECO stage runs ``repair_design`` on the extracted database before ``repair_timing``, and
+  repairs slew and capacitance whatever the count of timing misses (run 30: 251 pins over the
+  320 ps slew limit at SS on the extraction, none at global route).
+
+Sign-off on run 30's partition (hand-run, not of record)
+--------------------------------------------------------
+
+``signoff run signoff/tile_column.toml --only timing,layout,decks,logic`` on run 30's final
+database, in the run's clone with its own output folder, to see every physical class before the
+next run. It is not a run of record (``make signoff`` did not reach it) and its pending rows were
+those of the commit, written before run 30:
+
+::
+
+   SIGNOFF FAIL tile_column (not signed off): 16 passed; failed: grid; open: ir, slack, clocks,
+   electrical; not applicable: frozen, antenna
+
+========================= ======================================================================
+Check                     Run 30's final partition
+========================= ======================================================================
+placement, structure,     pass
+size, macros, power
+routing, drc, lvs         pass (lvs traces metal and vias to the cells' pins; the kit has no
+                          LVS deck)
+equiv, rtl, crossings     pass (compared with scan_en = 0 and test_mode = 0)
+sdc, constrained,         pass
+exceptions, corners,
+parasitics
+slack                     setup -72.9 ps at SS in func, 1,122 of 20,838 endpoints; an output,
+                          ``rst_n_q`` to ``cdef_req_ready``, -20.6 ps; hold met at every corner
+clocks                    one clock pin of 9,804 over the 60 ps slew bar at typical (92.3 ps,
+                          ``u_cdef_read.s3_pick[46]``); the port registers within the 50 ps bar
+electrical                251 pins over the 320 ps slew limit at SS (worst 405.8 ps), 33 at
+                          typical, 28 at FF
+grid                      1,882 supply pins of cells added after the floorplan on no net
+ir                        not counted: the same cells have no supply net
+========================= ======================================================================
+
+The grid and ir items come from the ECO stage that left the database unchanged without
+``global_connect``, fixed in ff2a766. The slew misses come from the same skipped stage, which now
+runs ``repair_design`` in every case. The clock tree of the frozen RTL passes its port-register
+bar and all but one clock pin; the tree of run 16 had 58 pins over the slew bar and 14 port
+registers over the skew bar.
+
+The ECO stage with the fixes above was then run on run 30's routed database in a scratch folder,
+with the bar lifted to 2,000 endpoints, to see what a repair on the routed database can do:
+
+::
+
+   eco: 1123 endpoints miss setup or hold, 251 pins miss slew or capacitance
+   [INFO RSZ-0034] Found 87 slew violations.
+   [INFO RSZ-0038] Inserted 75 buffers in 86 nets.
+   [INFO RSZ-0094] Found 1108 endpoints with setup violations.
+          0* ...  -72.935 |    -2047.7 |   -12129.0 |   1108 | u_rw.seam_data\[28\]$_DFF_P_/D
+       final ...  -55.605 |     -198.8 |     -156.1 |     30 | u_rw.seam_data\[28\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 360 instances: 66 up, 0 up match, 0 down, 294 VT
+   [INFO RSZ-0032] Inserted 62 hold buffers.
+   eco: 1585 nets routed again
+
+Sizing and threshold-voltage swaps mend 1,078 of the 1,108 setup endpoints on the routed
+database. What is left is the row-write path's head gate split across two level-2 branches of the
+tree (-55.6 ps), which needs the tree, not the ECO.

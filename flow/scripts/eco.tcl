@@ -1,10 +1,12 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Run through the flow's 'run' target on ECO_SOURCE (the routed and filled database), writing
 # ECO_RESULT. The database is extracted and timed at each corner as sign-off times it. It is
-# written with only its supply pins connected when it has no setup or hold miss, and also when more endpoints than
-# ECO_MAX_ENDPOINTS miss, since that many misses need a change before routing and an ECO would
-# reroute much of the block. Otherwise repair_timing works on it, only the nets whose pins changed
-# or moved are routed again, and fill and supplies are put back.
+# written with only its supply pins connected when it has no setup, hold, slew or capacitance miss.
+# Otherwise repair_design mends slew and capacitance, and repair_timing works on setup and hold
+# unless more endpoints than ECO_MAX_ENDPOINTS miss, since that many misses need a change before
+# routing and an ECO would reroute much of the block. Only the nets whose pins changed or moved are
+# routed again, and fill and supplies are put back. Run 30's routed partition had 251 pins over the
+# slew limit at SS where the global route's estimate had none.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
@@ -43,8 +45,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
-if {$misses == 0 || $misses > $::env(ECO_MAX_ENDPOINTS)} {
-  puts "eco: $misses endpoints miss setup or hold, the database is written unchanged"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $misses endpoints miss setup or hold, $electrical pins miss slew or capacitance"
+set repair_timing [expr {$misses > 0 && $misses <= $::env(ECO_MAX_ENDPOINTS)}]
+if {!$repair_timing && $electrical == 0} {
+  puts "eco: the database is written unchanged"
   # The cells that the tree and the repairs added get their supply pins here as on the repaired
   # path (run 30: 1,882 supply pins on no net when this stage wrote its source unchanged).
   global_connect
@@ -52,7 +57,9 @@ if {$misses == 0 || $misses > $::env(ECO_MAX_ENDPOINTS)} {
   write_sdc -no_timestamp $result.sdc
   exit 0
 }
-puts "eco: $misses endpoints miss setup or hold"
+if {$misses > $::env(ECO_MAX_ENDPOINTS)} {
+  puts "eco: more than $::env(ECO_MAX_ENDPOINTS) endpoints miss, so timing is not repaired here"
+}
 
 # PIN PLACES BEFORE THE REPAIR
 # A net's signature holds each pin with its cell's master, place and orientation.
@@ -80,7 +87,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+repair_design_helper
+if {$repair_timing} {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 
