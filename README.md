@@ -17,24 +17,38 @@ SRAM pairs in the band above them, the north-east keep-out and the empty east si
 The design is in its second pass and is **not signed off**. Both levels were routed to GDS on the
 RTL before the freeze (a511137), and a full sign-off run of each was made. The RTL is **frozen at
 6ce5a78**, which makes the changes that the first routed partition called for (see the
-specification's RTL freeze section). No level of the frozen RTL has been routed in detail yet.
+specification's RTL freeze section). The frozen RTL's partition has been routed once (run 30,
+below); its top has not.
 
-`make signoff` has run once from a clean checkout (run 28, b0c118b, an empty build folder). It took
-the partition through synthesis, placement, the clock tree and global routing in one hour: after
-the tree setup -2.6 ps and hold +7.6 ps, and the global route without overflow in eight rounds at
--42.6 ps of setup with hold met. The detailed route then stalled at 367 violations, 365 of them in
-one square under the context port's pins, where 760 hold buffers on the port's inputs stood. We
-stopped it after 1 h 54 min, so run 28 left no routed database and no sign-off figures, and the top
-was not rebuilt (runs/partition_route.rst).
+`make signoff` has run twice from a clean checkout with an empty build folder. Run 28 (b0c118b)
+stalled in the partition's detailed route at 367 violations under the context port's pins, where
+760 hold buffers stood; the flow now takes the kit's `HB4xp67` hold cells (f392f67). Run 30
+(7b0717b) is the first to take the frozen RTL's partition to GDS: global route without overflow at
+-25.3 ps of setup with hold met and 2,912 hold cells, then a clean detailed route in 34 iterations
+(1 h 53 min). On the extraction the routed setup read -72.9 ps on 1,123 endpoints, more than the
+ECO stage's bar, so the stage left the database as it was, and the final report stopped on a fault
+of its own script after the GDS. Run 30 made no views, no top and no sign-off run, so its figures
+are not of record (runs/partition_route.rst).
 
-The flow now takes the kit's hold buffers (`HB4xp67`, one cell for three `BUFx2`). On run 28's
-placement (run 29, scratch) the hold cells fell from 5,788 to 2,941 and the square at the pins from
-77% to 63% full, with hold met and no overflow at global routing. Its global route misses setup by
-21.3 ps on 1,024 left-context flops, which `seq_frame_start` clears within its 500 ps budget while
-their clock comes 95 ps before the budgets' reference register. That net needs a tree of its own or
-those flops a later clock, and the next `make signoff` follows. Run 29's detailed route reached
-560 violations after five iterations (run 28: 1,935), none at the pins, and 53 after twelve, and
-was still running when this commit was made.
+A sign-off run by hand on run 30's partition (timing, layout, decks and logic groups; not of record)
+passes routing, DRC, LVS, equivalence, placement, SDC, constraints and exceptions, and meets hold at
+every corner and the port-register skew bar. It misses setup (-72.9 ps), slew at SS (251 pins), one
+clock pin's slew at typical (92.3 ps against 60), and the grid and IR checks, since the skipped ECO
+stage left 1,882 supply pins of late cells on no net. The fixes since then, each with its record:
+
+- port buffers at their pins, where the port budgets count them (7898d39): on run 28's placement
+  the global route then read -4.8 ps with 1,973 hold cells (run 31, scratch), and the
+  `seq_frame_start` clear no longer fails;
+- the global route's repair works to a 40 ps setup margin for what detailed routing loses, and the
+  final report reads the wire length from the router's log (ea0a5aa, ff2a766);
+- the ECO stage connects supply pins in every case, repairs slew and capacitance on the extraction,
+  and repairs timing up to 2,000 failing endpoints (c76ef0e): on run 30's routed database it took
+  setup from 1,108 endpoints at -72.9 ps to 30 at -55.6 ps (scratch). The rest is the row-write
+  path's head gate, whose registers the tree splits over two branches.
+
+Run 32 (`make signoff` on a clean clone of ff2a766) was in the partition's flow when this commit
+was made; it resumes from its last finished stage with the commits after it, which change only the
+ECO stage and the records.
 
 The partition's grid now has coarser M5 straps over the bank SRAMs and no halo round them
 (ad69eab). The global route cleared overflow in eight rounds with it (runs 27 and 28), and the
@@ -72,7 +86,8 @@ are typical only, so every timing figure is an estimate.
 | Static IR drop, partition | <= 0.4% | 0.99% VDD, 0.79% VSS (open); 0.286% / 0.289% with the grid of ad69eab on run 16's database | run 16, sign-off `ir` |
 | Static IR drop, top, from the bump map | <= 1.6% | 2.29% VDD, 2.46% VSS (open); estimate 0.94% / 0.91% with each partition's power and the grid and bump map of 56335eb, not yet routed | run 18, sign-off `ir` (estimate on run 18 with the grid rebuilt) |
 | Partition insertion delay and skew | - | 317-455 ps, 137 ps at SS; 205-301 ps, 96 ps at FF | run 16, `clock-report-tile_column` |
-| Partition clock tree, frozen RTL | - | after the tree: setup -2.6 ps, hold +7.6 ps; at global route: setup -42.6 ps, hold met, 5,788 hold buffer cells (10,473 in run 22); with the kit's hold buffers 2,941 and setup -21.3 ps | runs 28 (`make signoff`, b0c118b) and 29 (scratch); runs/partition_route.rst |
+| Partition clock tree and global route, frozen RTL | - | after the tree setup -4.2 ps, hold +10.0 ps; at global route setup -25.3 ps (TNS -0.30 ns), hold +26.4 ps SS / +10.0 ps FF, 2,912 hold cells (5,788 in run 28, 10,473 in run 22); with port buffers at their pins -4.8 ps and 1,973 hold cells | runs 30 (`make signoff`, 7b0717b) and 31 (scratch); runs/partition_route.rst |
+| Partition routed, frozen RTL (not of record) | - | detailed route 0 violations after 34 iterations; extracted setup -72.9 ps on 1,123 endpoints, hold met; hand-run sign-off: routing, DRC and LVS pass, 251 slew pins, one clock pin at 92.3 ps, port registers within the bar | run 30 (`make signoff`, 7b0717b, stopped at its final report) |
 | Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, 7016291 |
 | Router violations | 0 | detailed router 0 at both levels; sign-off's own routing check 0 at the partition, 14,104 markers at the top from patches that the ECO stage dropped (fixed in 4231f67, 0 on run 18 rebuilt; open until the top is rebuilt) | runs 16 and 18 |
 | SLVT share | <= 35% | 8.97% partition, 6.61% top | `check-slvt-*`, runs 16 and 18 |
@@ -102,9 +117,11 @@ each that decided something.
 - The partition's port inputs need 40 to 60 ps of hold delay on every bit, because their minimum
   delay of 0 counts from a reference register and the 5% derates apply below the common clock
   point. The hold buffers crowd the context port's pins (runs 28 and 29).
-- `seq_frame_start` clears 2,048 left-context flops within its 500 ps budget, and those flops take
-  their clock about 95 ps early. The repair closes these paths in one run and not in the next
-  (runs 28 and 29).
+- `seq_frame_start` clears 2,048 left-context flops within its 500 ps budget from a pin on the north
+  edge to flops in the south-west corner, about 230 um away. With its port buffer at the pin the
+  path met at global route (run 31); it failed when the buffer stood 125 um from its pin (run 29).
+- The global route's estimate reads long wires about half as slow as the extraction after detailed
+  routing (run 30). The repair's 40 ps margin at global route rests on that one run.
 - Clock gates sit up to about 200 ps before their registers, which their enable paths lose.
 - The partition's register skew reads about 107 ps on placement estimates after the tree (run 25).
 - The top's grid and bump map of 56335eb rest on an estimate (0.94% VDD, 0.91% VSS on run 18 with
