@@ -767,3 +767,43 @@ with the bar lifted to 2,000 endpoints, to see what a repair on the routed datab
 Sizing and threshold-voltage swaps mend 1,078 of the 1,108 setup endpoints on the routed
 database. What is left is the row-write path's head gate split across two level-2 branches of the
 tree (-55.6 ps), which needs the tree, not the ECO.
+
+The first try of that scratch ECO stopped in its detailed route, four minutes into the first
+iteration:
+
+::
+
+   [ERROR DRT-1231] Pin u_cdef_gather.g_entry\[0\].data_q\[67\]$_DFFE_PP_/SE does not have access point
+   Error: eco.tcl, 117 DRT-1231
+
+The pin is a flop's scan enable on a net that the repair had not touched. The ECO stage now reads
+the pins that the router names in its log, takes the wires off their nets too and routes again, up
+to three times. In the second try on the same database the stage logged
+``eco: DRT-1231 on 1 pins, 1 more nets routed again (attempt 1)`` and its router went past the
+point where the first had stopped; the try was still routing when this record was written.
+
+Run 32 (global route with the margin)
+-------------------------------------
+
+Run 32 is ``make signoff`` on a clean clone of ff2a766 (port buffers, the 40 ps margin at global
+route, the fixed final report). It was stopped at the start of its detailed route, so that its
+router and the scratch ECO above would not share the machine's memory; it resumes from its global
+route.
+
+=============================================== =================================================
+tile_column, run 32                             Figure
+=============================================== =================================================
+Port buffers moved to their pins                218 of 1,179
+Repair at global route                          4,315 endpoints under the 40 ps margin at its
+                                                start, 1,239 at its end (worst -9.1 ps), 572 s
+Stage report, setup (SS)                        -19.6 ps, TNS -0.04 ns
+Stage report, hold SS / FF                      +28.1 / +7.5 ps
+Cells / utilization                             56,242 / 52.20%
+Global route, overflow                          0
+=============================================== =================================================
+
+The margin did not lift the worst endpoint: ``cdef_rsp_ready`` into the response counter
+(``u_cdef_read.u_response.outstanding``) keeps 440 ps inside the partition, of which the capture
+clock, 349.8 ps with the early derate against the reference register's 418.5 ps late, takes 69 ps,
+and a 57.8 ps wire between two repair buffers most of the rest. The left-context clear reads
+-0.4 ps.

@@ -113,8 +113,49 @@ foreach net [$block getNets] {
 puts "eco: $changed nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# PIN ACCESS
+# The router can stop with DRT-1231 on a pin that it finds no access point for, on a net that the
+# repair did not touch (a flop's scan enable in a scratch run on run 30's partition). The nets of
+# the pins that its log names lose their wires too, and the router runs again, up to three times.
+proc access_failures {log} {
+  set pins {}
+  set channel [open $log]
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
+    [read $channel]] {
+    lappend pins $pin
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set attempt 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1} message]} {
+  if {![string match *DRT-1231* $message] || [incr attempt] > 3} {
+    error $message
+  }
+  set pins [access_failures $log]
+  if {![llength $pins]} {
+    error "eco: DRT-1231 with no pin named in $log"
+  }
+  set nets 0
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr nets
+    }
+  }
+  puts "eco: DRT-1231 on [llength $pins] pins, $nets more nets routed again (attempt $attempt)"
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
