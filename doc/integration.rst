@@ -428,14 +428,17 @@ Known weaknesses
 * A row read right after its own column's row-write beats can take 7 to 20 cycles while the beats
   wait for gather entries. Three or four rows written in turn at unaligned positions took 313
   cycles for 40 beats. The interface allows both.
-* In the partition's tree of the frozen RTL, a gated branch buffer drives 18 loads over about
-  100 um across the CDEF SRAM stack, and its wire reads 352 ps at the fast corner at global
-  routing (run 23). The gated branches need buffered trees of their own.
+* The partition's tree splits a gate's registers that lie on both sides of an SRAM over two copies
+  of the gate on separate branches. On the first routed partition of the frozen RTL (run 30) the
+  row-write head gate's two copies came about 50 ps apart, the worst setup path after an ECO
+  repair (-55.6 ps, scratch). The gated branches no longer cross an SRAM stack.
 * The top's grid and bump map of 56335eb are judged by an estimate only (0.94% VDD and 0.91% VSS on
   run 18 with the grid rebuilt). The top has not been routed with them.
-* Every partition input needs 40 to 60 ps of hold delay a bit, and ``seq_frame_start`` clears
-  2,048 left-context flops within its budget. Neither has been seen on a routed partition of the
-  frozen RTL yet (runs 28 and 29).
+* Every partition input needs 40 to 60 ps of hold delay a bit. Hold was met at every corner on
+  the first routed partition of the frozen RTL (run 30), with 2,912 ``HB4xp67`` hold cells.
+* ``seq_frame_start`` runs from a pin on the north edge to 2,048 left-context flops about 230 um
+  away within its 500 ps budget. With its port buffer at the pin it meets setup at global routing
+  (runs 31 and 32); on run 30, without that, 563 left-context flops missed setup once routed.
 * The via pitches of the grids above M6 come from notes and a windowed DRC, not from a full run.
 * Three mutants survive, because they change only what the documents leave free. The bench cannot
   see the gather entries, so the held read cycles are checked in the stated cases only.

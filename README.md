@@ -46,9 +46,14 @@ stage left 1,882 supply pins of late cells on no net. The fixes since then, each
   setup from 1,108 endpoints at -72.9 ps to 30 at -55.6 ps (scratch). The rest is the row-write
   path's head gate, whose registers the tree splits over two branches.
 
-Run 32 (`make signoff` on a clean clone of ff2a766) was in the partition's flow when this commit
-was made; it resumes from its last finished stage with the commits after it, which change only the
-ECO stage and the records.
+- the ECO stage routes again when the router finds no access point for a pin (DRT-1231), which
+  stopped the first scratch ECO on run 30 (a7c1712).
+
+Run 32 (`make signoff` on a clean clone of ff2a766) reached global routing without overflow at
+-19.6 ps of setup (`cdef_rsp_ready` into the response counter; the left-context clear -0.4 ps),
+hold +28.1 ps SS and +7.5 ps FF, and was stopped at the start of its detailed route. It resumes
+from there with the commits after it, which change only the ECO stage and the records. No run of
+record exists yet: the figures below are from runs 16 and 18 unless a row names another run.
 
 The partition's grid now has coarser M5 straps over the bank SRAMs and no halo round them
 (ad69eab). The global route cleared overflow in eight rounds with it (runs 27 and 28), and the
