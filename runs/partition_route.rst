@@ -671,7 +671,8 @@ stage wrote the GDS. The final report then stopped on the wire length
 (``expected floating-point number but got "_907ddf70e3550000_p_uint64_t"``: this build's
 ``dbWire getLength`` returns a pointer), so ``make signoff`` ended there, with no views, no top and
 no sign-off runs, and printed every later check as not run. Run 30 therefore gives no figures of
-record.
+record. ``doc/tile_column_routed.png`` is its final database, drawn by the rule of ``make image``
+(``scripts/layout_image.tcl``, 900 pixels wide) with the database named by hand.
 
 A probe on the final database with its SPEF (the ECO stage's reading) groups the setup misses:
 

@@ -28,7 +28,8 @@ stalled in the partition's detailed route at 367 violations under the context po
 (1 h 53 min). On the extraction the routed setup read -72.9 ps on 1,123 endpoints, more than the
 ECO stage's bar, so the stage left the database as it was, and the final report stopped on a fault
 of its own script after the GDS. Run 30 made no views, no top and no sign-off run, so its figures
-are not of record (runs/partition_route.rst).
+are not of record (runs/partition_route.rst). Its routed partition is drawn in
+`doc/tile_column_routed.png`.
 
 A sign-off run by hand on run 30's partition (timing, layout, decks and logic groups; not of record)
 passes routing, DRC, LVS, equivalence, placement, SDC, constraints and exceptions, and meets hold at
