@@ -20,7 +20,8 @@ RTL before the freeze (a511137), and a full sign-off run of each was made. The R
 specification's RTL freeze section). The frozen RTL's partition has been routed once (run 30,
 below); its top has not.
 
-`make signoff` has run twice from a clean checkout with an empty build folder. Run 28 (b0c118b)
+`make signoff` has been started three times from a clean checkout with an empty build folder, and
+none has finished. Run 28 (b0c118b)
 stalled in the partition's detailed route at 367 violations under the context port's pins, where
 760 hold buffers stood; the flow now takes the kit's `HB4xp67` hold cells (f392f67). Run 30
 (7b0717b) is the first to take the frozen RTL's partition to GDS: global route without overflow at
@@ -45,8 +46,7 @@ stage left 1,882 supply pins of late cells on no net. The fixes since then, each
 - the ECO stage connects supply pins in every case, repairs slew and capacitance on the extraction,
   and repairs timing up to 2,000 failing endpoints (c76ef0e): on run 30's routed database it took
   setup from 1,108 endpoints at -72.9 ps to 30 at -55.6 ps (scratch). The rest is the row-write
-  path's head gate, whose registers the tree splits over two branches.
-
+  path's head gate, whose registers the tree splits over two branches;
 - the ECO stage routes again when the router finds no access point for a pin (DRT-1231), which
   stopped the first scratch ECO on run 30 (a7c1712).
 
