@@ -126,8 +126,10 @@ each that decided something.
 - `seq_frame_start` clears 2,048 left-context flops within its 500 ps budget from a pin on the north
   edge to flops in the south-west corner, about 230 um away. With its port buffer at the pin the
   path met at global route (run 31); it failed when the buffer stood 125 um from its pin (run 29).
-- The global route's estimate reads long wires about half as slow as the extraction after detailed
-  routing (run 30). The repair's 40 ps margin at global route rests on that one run.
+- The global route's estimate reads signal wire capacitance about 15% below the extraction after
+  detailed routing (median of 12,437 nets; 30% or more on one net in ten), and long wires are as
+  much slower (run 30, runs/partition_route.rst). The repair's 40 ps margin at global route stands
+  for it and rests on that one run.
 - Clock gates sit up to about 200 ps before their registers, which their enable paths lose.
 - The partition's register skew reads about 107 ps on placement estimates after the tree (run 25).
 - The top's grid and bump map of 56335eb rest on an estimate (0.94% VDD, 0.91% VSS on run 18 with
