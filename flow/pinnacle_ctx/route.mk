@@ -1,9 +1,12 @@
 # GLOBAL ROUTE
 # The strip under each column's context port holds its 534 pins, the partition's pins and the
 # port and hold buffers, and the platform's reserve of 25% a layer left an overflow of 450 there
-# (run 17). Global routing holds back 10%.
+# (run 17). Global routing held back 10%, which on run 30's partition views left an overflow of one
+# track on M2 and one on M4 after 30 rounds, in two gcells at the die's south edge under u_col0's
+# context-response pins (GRT-0116, and the router's own advice GRT-0704 to go to 8%). It holds back
+# 8%, which cleared the overflow in one extra round on the same placement.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
-export GRT_LAYER_ADJUSTMENT = 0.10
+export GRT_LAYER_ADJUSTMENT = 0.08
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
