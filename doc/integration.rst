@@ -435,7 +435,10 @@ Known weaknesses
 * The top's grid and bump map of 56335eb are judged by an estimate only (0.94% VDD and 0.91% VSS on
   run 18 with the grid rebuilt). The top has not been routed with them.
 * Every partition input needs 40 to 60 ps of hold delay a bit. Hold was met at every corner on
-  the first routed partition of the frozen RTL (run 30), with 2,912 ``HB4xp67`` hold cells.
+  the first routed partition of the frozen RTL (run 30), with 1,795 ``HB4xp67`` hold buffers. The
+  partition's port buffers are the kit's ``HB3xp67`` (about 1,100), which the placement's port
+  buffering takes since the flow allows the hold cells, so each port path carries 60 to 70 ps of
+  buffer delay at SS.
 * ``seq_frame_start`` runs from a pin on the north edge to 2,048 left-context flops about 230 um
   away within its 500 ps budget. With its port buffer at the pin it meets setup at global routing
   (runs 31 and 32); on run 30, without that, 563 left-context flops missed setup once routed.

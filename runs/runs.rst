@@ -44,11 +44,13 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 28  tile_column  b0c118b (4)  det. route  -         -          -          -         -        -         -        -         729   partition_route
 29  tile_column  b0c118b+ (4) clock tree  -1.5      -          9.0        -         -        -         -        -         -     partition_route
 29  tile_column  b0c118b+ (4) global rt.  -21.3     -6.26      10.0       2,941     57,535   8,493     52.55    0         -     partition_route
-30  tile_column  7b0717b (4)  clock tree  -4.2      -0.00      10.0       2,567     -        -         -        -         -     partition_route
-30  tile_column  7b0717b (4)  global rt.  -25.3     -0.30      10.0       2,912     56,410   8,383     52.23    0         -     partition_route
+30  tile_column  7b0717b (4)  clock tree  -4.2      -0.00      10.0       1,451     -        -         -        -         -     partition_route
+30  tile_column  7b0717b (4)  global rt.  -25.3     -0.30      10.0       1,795     56,410   8,383     52.23    0         -     partition_route
 30  tile_column  7b0717b (4)  det. route  -72.9     -12.38     5.3        -         -        -         -        -         0     partition_route
 31  tile_column  7b0717b+ (4) clock tree  -0.8      -0.00      9.0        1,359     -        -         -        -         -     partition_route
 31  tile_column  7b0717b+ (4) global rt.  -4.8      -0.01      -0.2       1,973     56,595   8,414     52.32    0         -     partition_route
+32  tile_column  ff2a766 (4)  clock tree  0.6       0.00       6.1        1,527     -        -         -        -         -     partition_route
+32  tile_column  ff2a766 (4)  global rt.  -19.6     -0.04      7.5        1,638     56,242   8,369     52.20    0         -     partition_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -87,5 +89,12 @@ Run 30 is ``make signoff`` on a clean clone of 7b0717b with an empty build folde
 row gives the ECO stage's reading of the extracted database (the stage wrote it unchanged, with
 more failing endpoints than its bar) and the router's last count; the final report stopped after
 the GDS, so the run made no views, no top and no sign-off run of its own. From run 30 on, the hold
-buffer column counts the ``HB4xp67`` cells in the stage's database. Run 31 took run 28's global
+buffer column counts the cells that the hold repair inserted in the stage's database (``HB4xp67``,
+and six ``BUFx4`` in run 32's global route). Since the flow lets the kit's hold cells in, the
+placement's port buffering takes ``HB3xp67`` and ``HB1xp67`` for about 1,100 port buffers (runs 30
+and 32), which an earlier count of every hold-cell master included (2,567 and 2,912 for run 30). Run 31 took run 28's global
 placement in a scratch folder with the port-buffer hook of 7898d39 and run 30's flow after it.
+Run 32 is ``make signoff`` on a clean clone of ff2a766 with an empty build folder, stopped at the
+start of its detailed route and resumed from there with the later commits, which change only the
+ECO stage, the top's flow and the records. Its clock-tree row gives the tree hook's own report
+after its repair.

@@ -25,7 +25,7 @@ none has finished. Run 28 (b0c118b)
 stalled in the partition's detailed route at 367 violations under the context port's pins, where
 760 hold buffers stood; the flow now takes the kit's `HB4xp67` hold cells (f392f67). Run 30
 (7b0717b) is the first to take the frozen RTL's partition to GDS: global route without overflow at
--25.3 ps of setup with hold met and 2,912 hold cells, then a clean detailed route in 34 iterations
+-25.3 ps of setup with hold met and 1,795 hold buffers, then a clean detailed route in 34 iterations
 (1 h 53 min). On the extraction the routed setup read -72.9 ps on 1,123 endpoints, more than the
 ECO stage's bar, so the stage left the database as it was, and the final report stopped on a fault
 of its own script after the GDS. Run 30 made no views, no top and no sign-off run, so its figures
@@ -39,7 +39,7 @@ clock pin's slew at typical (92.3 ps against 60), and the grid and IR checks, si
 stage left 1,882 supply pins of late cells on no net. The fixes since then, each with its record:
 
 - port buffers at their pins, where the port budgets count them (7898d39): on run 28's placement
-  the global route then read -4.8 ps with 1,973 hold cells (run 31, scratch), and the
+  the global route then read -4.8 ps with 1,973 hold buffers (run 31, scratch), and the
   `seq_frame_start` clear no longer fails;
 - the global route's repair works to a 40 ps setup margin for what detailed routing loses, and the
   final report reads the wire length from the router's log (ea0a5aa, ff2a766);
@@ -92,7 +92,7 @@ are typical only, so every timing figure is an estimate.
 | Static IR drop, partition | <= 0.4% | 0.99% VDD, 0.79% VSS (open); 0.286% / 0.289% with the grid of ad69eab on run 16's database | run 16, sign-off `ir` |
 | Static IR drop, top, from the bump map | <= 1.6% | 2.29% VDD, 2.46% VSS (open); estimate 0.94% / 0.91% with each partition's power and the grid and bump map of 56335eb, not yet routed | run 18, sign-off `ir` (estimate on run 18 with the grid rebuilt) |
 | Partition insertion delay and skew | - | 317-455 ps, 137 ps at SS; 205-301 ps, 96 ps at FF | run 16, `clock-report-tile_column` |
-| Partition clock tree and global route, frozen RTL | - | after the tree setup -4.2 ps, hold +10.0 ps; at global route setup -25.3 ps (TNS -0.30 ns), hold +26.4 ps SS / +10.0 ps FF, 2,912 hold cells (5,788 in run 28, 10,473 in run 22); with port buffers at their pins -4.8 ps and 1,973 hold cells | runs 30 (`make signoff`, 7b0717b) and 31 (scratch); runs/partition_route.rst |
+| Partition clock tree and global route, frozen RTL | - | after the tree setup -4.2 ps, hold +10.0 ps; at global route setup -25.3 ps (TNS -0.30 ns), hold +26.4 ps SS / +10.0 ps FF, 1,795 hold buffers (5,788 in run 28, 10,473 in run 22); with port buffers at their pins -4.8 ps and 1,973 hold buffers | runs 30 (`make signoff`, 7b0717b) and 31 (scratch); runs/partition_route.rst |
 | Partition routed, frozen RTL (not of record) | - | detailed route 0 violations after 34 iterations; extracted setup -72.9 ps on 1,123 endpoints, hold met; hand-run sign-off: routing, DRC and LVS pass, 251 slew pins, one clock pin at 92.3 ps, port registers within the bar | run 30 (`make signoff`, 7b0717b, stopped at its final report) |
 | Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, 7016291 |
 | Router violations | 0 | detailed router 0 at both levels; sign-off's own routing check 0 at the partition, 14,104 markers at the top from patches that the ECO stage dropped (fixed in 4231f67, 0 on run 18 rebuilt; open until the top is rebuilt) | runs 16 and 18 |
