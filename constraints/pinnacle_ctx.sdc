@@ -134,3 +134,19 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # No hold check on the crossing back, as above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+
+# PARTITION RESET BYPASS IN THE FLOW
+# Each partition's timing model keeps the arcs of test mode under "when : test_mode": there the
+# reset pin bypasses the partition's reset register, reaches every register, and reaches the ready
+# outputs of four ports through logic alone. In func and shift the case analysis of test_mode picks
+# each mode's arcs. The flow mode leaves test_mode free, so it would time those shift-only arcs at
+# the functional period (on run 30's views: 576 ps from core_rst_n to cdef_req_ready, and a setup
+# check of 505 ps at core_rst_n against -174 ps in func), and the flow's repairs would work on them.
+if {$sdc_mode eq "flow" && [llength [get_lib_cells -quiet */tile_column]]} {
+  set bypass_ready {ctx_req_ready rw_ready cdef_req_ready lr_req_ready}
+  # The bypass to the ready outputs is a shift path, bounded by the shift period as shift times it.
+  set_max_delay 10000 -through [get_pins u_col*/core_rst_n] \
+    -through [get_pins [lmap ready $bypass_ready {string cat u_col*/ $ready}]]
+  # The setup check at core_rst_n is test mode's, bounded alike; func times the functional one.
+  set_max_delay 10000 -to [get_pins u_col*/core_rst_n]
+}
