@@ -144,3 +144,32 @@ close with the partition. Three misses belong to the top: ``u_col2/seam_w_rd_val
 ``u_seam1.g_flow[0].full`` (-17.5 ps setup at SS) and two shift hold misses at FF into the scan
 inputs of ``u_config.tile_width`` (-10.6 and -5.3 ps). Register skew inside the top's own tree is
 about 114 ps at SS. Every figure rests on run 16's views and on typical-only SRAM views.
+
+Rehearsal of the top's stages on run 30's partition
+---------------------------------------------------
+
+Run 30's ``make signoff`` stopped after the partition's GDS, so the top's stages had not run with
+the partition's views since they carry the test-mode arcs. In run 30's clone (7b0717b, the flow of
+that commit), the partition's views were written from its final database and the top was built on
+them with three threads, to find what would stop ``make signoff`` at the top before run 32 reaches
+it. The rehearsal is scratch: it is not a run of record and its figures are not the design's.
+
+* After the tree and its repair the top read -326.3 ps of setup (TNS -4.01 ns) and -5.1 ps of hold
+  in the flow mode. The worst path ran from ``g_column_reset[1].u_reset/stage_n`` through
+  ``u_col1/core_rst_n`` and the partition to the output ``col1_cdef_req_ready``: the model's arc
+  from ``core_rst_n`` to ``cdef_req_ready`` is 576 ps, and it exists only in test mode, where the
+  reset pin bypasses the partition's reset register. The model keeps it under
+  ``when : "test_mode"``, which func and shift resolve by case analysis, but the flow mode leaves
+  ``test_mode`` free, so the flow timed it at the functional period. The same holds for the setup
+  check at ``core_rst_n`` (505 ps in test mode, -174 ps in func), which read -229 ps in the flow
+  mode on the placed top. The top's constraints now bound both by the shift period in the flow
+  mode only (5d63fb9); on the same placement the flow mode then reads as func does, -43.1 ps on the
+  partitions' own input paths, and func is unchanged.
+* Global routing stopped with GRT-0116 after 30 rounds: one track of overflow on M2 and one on M4
+  in two gcells at the die's south edge under ``u_col0``'s context-response pins, at a reserve of
+  10%. At 8%, the router's own GRT-0704 advice, the same placement cleared in one extra round, and
+  detailed routing ended without violations. The top holds back 8% (b83879c).
+* The ECO stage of 7b0717b found 153 endpoints failing on the extraction (worst -299.6 ps, the same
+  bypass arc into ``col1_cdef_req_ready``, which its repair could not move) and routed 1,994 nets
+  again; its router read 658 violations after the first iteration, and the rehearsal was
+  stopped there to free its threads, since run 32 takes the top with the later ECO stage.
