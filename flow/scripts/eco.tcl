@@ -48,7 +48,35 @@ set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $misses endpoints miss setup or hold, $electrical pins miss slew or capacitance"
 set repair_timing [expr {$misses > 0 && $misses <= $::env(ECO_MAX_ENDPOINTS)}]
-if {!$repair_timing && $electrical == 0} {
+
+# ROUTER VIOLATIONS LEFT
+# The detailed route can end with a few violations that its last iterations do not move (run 32:
+# a short and a spacing miss on M3 between two signal nets and the supply straps stood through
+# its last iterations). The signal nets that the routing stage's last report names lose their wires and are
+# routed again with the nets that the repair changes.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file readable $drc_report]} {
+  error "eco: no report of the detailed route at $drc_report"
+}
+set drc_nets {}
+set channel [open $drc_report]
+foreach {line name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: the net $name of $drc_report is not in the database"
+  }
+  if {[$net getSigType] ni {POWER GROUND}} {
+    lappend drc_nets [$net getName]
+  }
+}
+close $channel
+set drc_nets [lsort -unique $drc_nets]
+puts "eco: the detailed route left violations on [llength $drc_nets] signal nets"
+
+if {!$repair_timing && $electrical == 0 && ![llength $drc_nets]} {
   puts "eco: the database is written unchanged"
   # The cells that the tree and the repairs added get their supply pins here as on the repaired
   # path (run 30: 1,882 supply pins on no net when this stage wrote its source unchanged).
@@ -109,7 +137,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net] \
+    && $name ni $drc_nets} {
     continue
   }
   set wire [$net getWire]
