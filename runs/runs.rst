@@ -51,6 +51,7 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 31  tile_column  7b0717b+ (4) global rt.  -4.8      -0.01      -0.2       1,973     56,595   8,414     52.32    0         -     partition_route
 32  tile_column  ff2a766 (4)  clock tree  0.6       0.00       6.1        1,527     -        -         -        -         -     partition_route
 32  tile_column  ff2a766 (4)  global rt.  -19.6     -0.04      7.5        1,638     56,242   8,369     52.20    0         -     partition_route
+33  tile_column  ff2a766+ (4) global rt.  -34.4     -0.12      2.1        1,683     56,749   8,435     52.38    0         -     partition_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -98,3 +99,6 @@ Run 32 is ``make signoff`` on a clean clone of ff2a766 with an empty build folde
 start of its detailed route and resumed from there with the later commits, which change only the
 ECO stage, the top's flow and the records. Its clock-tree row gives the tree hook's own report
 after its repair.
+Run 33 took run 32's tree in a scratch folder and ran the global route with the estimate's wire
+capacitance scaled by 1.15 for its repair (a hook kept out of the flow); its setup figures are
+timed again on the kit's estimate, as the other rows are.
