@@ -147,8 +147,13 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/eco.hash
 	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl ECO_SOURCE=5_3_fillcell ECO_RESULT=5_route \
 	  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
-	$$(call orfs,$(1),do-finish,$(BACKEND_CORES))
+# The finish stage connects the supply pins of do-not-touch cells before its own connection, which
+# skips them (flow/scripts/final_connect.tcl).
+$$($(1)_DIR)/finish.hash: $$($(1)_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/eco.hash flow/scripts/final_connect.tcl
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_DIR)/finish.hash
+	$$(call orfs,$(1),do-finish PRE_FINAL_REPORT_TCL=$(PROJECT)/flow/scripts/final_connect.tcl,$(BACKEND_CORES))
 	$$(call orfs,$(1),do-gds)
 
 $$($(1)_RESULTS)/6_final.gds $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef: $$($(1)_RESULTS)/6_final.odb
@@ -157,7 +162,7 @@ $$($(1)_RESULTS)/6_final.gds $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final
 # Timing at each corner from the extracted parasitics, area, wire length and the router's counts,
 # with a row in route_runs.tsv.
 $$($(1)_DIR)/final.hash: $$($(1)_RESULTS)/6_final.odb FORCE
-	@$(STAMP) $$@ $$($(1)_DIR)/eco.hash flow/scripts/final_report.tcl flow/scripts/stage_figures.tcl \
+	@$(STAMP) $$@ $$($(1)_DIR)/finish.hash flow/scripts/final_report.tcl flow/scripts/stage_figures.tcl \
 	  constraints/$(1).sdc
 
 $$($(1)_DIR)/reports/6_final_summary.txt: $$($(1)_DIR)/final.hash

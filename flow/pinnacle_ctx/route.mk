@@ -23,4 +23,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the flow's grid analysis.
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pinnacle_ctx/layer_rc.tcl
+# It is sourced by the finish stage's own hook (flow/scripts/final_connect.tcl).
+export LEVEL_PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pinnacle_ctx/layer_rc.tcl
