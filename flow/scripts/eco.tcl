@@ -30,7 +30,12 @@ exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
 
 # PARASITICS AND CONSTRAINTS
 # The output loads are set before the budgets are measured, and the parasitics are read again
-# after them, since a load set after a timing update is not timed until then.
+# after them, since a load set after a timing update is not timed until then. Placement estimates
+# come first, so that the repair estimates each net that it creates or changes from placement;
+# the SPEF then stands for every routed net. Without them the repair timed its own nets on
+# wire-load models (EST-0027), and on run 32 it drove 44 to 53 fF of wire from HB1xp67 buffers,
+# which the extraction after the ECO read at -499 ps.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -120,12 +125,18 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# The kit's hold cells (HB1xp67 to HB4xp67) are for hold alone: slew, capacitance and setup repair
+# may not buffer with them, and the hold repair gets them back.
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set_dont_use $hold_cells
 repair_design_helper
 if {$repair_timing} {
-  repair_timing_helper
+  repair_timing_helper -setup
+  unset_dont_use $hold_cells
+  repair_timing_helper -hold
 }
 detailed_placement
 check_placement -verbose
