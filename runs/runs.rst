@@ -51,6 +51,8 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 31  tile_column  7b0717b+ (4) global rt.  -4.8      -0.01      -0.2       1,973     56,595   8,414     52.32    0         -     partition_route
 32  tile_column  ff2a766 (4)  clock tree  0.6       0.00       6.1        1,527     -        -         -        -         -     partition_route
 32  tile_column  ff2a766 (4)  global rt.  -19.6     -0.04      7.5        1,638     56,242   8,369     52.20    0         -     partition_route
+32  tile_column  ff2a766+ (4) det. route  -34.3     -1.43      -0.5       -         -        -         -        -         0     partition_route
+32  tile_column  ff2a766+ (4) final       -499.0    -71.64     9.1        -         56,360   8,379     52.22    0         0     partition_route
 33  tile_column  ff2a766+ (4) global rt.  -34.4     -0.12      2.1        1,683     56,749   8,435     52.38    0         -     partition_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
@@ -97,8 +99,10 @@ and 32), which an earlier count of every hold-cell master included (2,567 and 2,
 placement in a scratch folder with the port-buffer hook of 7898d39 and run 30's flow after it.
 Run 32 is ``make signoff`` on a clean clone of ff2a766 with an empty build folder, stopped at the
 start of its detailed route and resumed from there with the later commits, which change only the
-ECO stage, the top's flow and the records. Its clock-tree row gives the tree hook's own report
-after its repair.
+ECO stage, the finish stage, the top's flow and the records. Its clock-tree row gives the tree
+hook's own report after its repair, its detailed-route row the ECO stage's reading of the
+extraction before its repair (ECO of 6becdc1), and its final row the final report after the ECO
+and the finish stage of a333682.
 Run 33 took run 32's tree in a scratch folder and ran the global route with the estimate's wire
 capacitance scaled by 1.15 for its repair (a hook kept out of the flow); its setup figures are
 timed again on the kit's estimate, as the other rows are.
