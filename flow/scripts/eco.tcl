@@ -30,12 +30,12 @@ exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
 
 # PARASITICS AND CONSTRAINTS
 # The output loads are set before the budgets are measured, and the parasitics are read again
-# after them, since a load set after a timing update is not timed until then. Placement estimates
-# come first, so that the repair estimates each net that it creates or changes from placement;
-# the SPEF then stands for every routed net. Without them the repair timed its own nets on
-# wire-load models (EST-0027), and on run 32 it drove 44 to 53 fF of wire from HB1xp67 buffers,
-# which the extraction after the ECO read at -499 ps.
-estimate_parasitics -placement
+# after them, since a load set after a timing update is not timed until then. The repair times the
+# nets that it creates or changes on wire-load models (EST-0027), since only the SPEF is read; on
+# run 32 it drove 44 to 53 fF of wire from HB1xp67 buffers, which the extraction after the ECO read
+# at -499 ps. Placement estimates made before the SPEF stopped the repair's incremental global
+# route (GRT-0703, no segment connects to the pin position) in a scratch run on run 32, so the
+# estimate of new nets is open.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
