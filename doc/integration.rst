@@ -431,7 +431,11 @@ Known weaknesses
 * The partition's tree splits a gate's registers that lie on both sides of an SRAM over two copies
   of the gate on separate branches. On the first routed partition of the frozen RTL (run 30) the
   row-write head gate's two copies came about 50 ps apart, the worst setup path after an ECO
-  repair (-55.6 ps, scratch). The gated branches no longer cross an SRAM stack.
+  repair (-55.6 ps, scratch). On run 32's global route the two copies' registers arrived within
+  10 ps of each other (405 to 414 ps at SS). The gated branches no longer cross an SRAM stack.
+* The row-write path from ``u_rw.seam_addr`` to ``u_rw.seam_data`` crosses the partition's height
+  three times on buffered wires of 133 to 139 um (run 30), and it was the worst path left after
+  the ECO repair's estimate on run 32 (-21.6 ps).
 * The top's grid and bump map of 56335eb are judged by an estimate only (0.94% VDD and 0.91% VSS on
   run 18 with the grid rebuilt). The top has not been routed with them.
 * Every partition input needs 40 to 60 ps of hold delay a bit. Hold was met at every corner on

@@ -17,44 +17,48 @@ SRAM pairs in the band above them, the north-east keep-out and the empty east si
 The design is in its second pass and is **not signed off**. Both levels were routed to GDS on the
 RTL before the freeze (a511137), and a full sign-off run of each was made. The RTL is **frozen at
 6ce5a78**, which makes the changes that the first routed partition called for (see the
-specification's RTL freeze section). The frozen RTL's partition has been routed once (run 30,
-below); its top has not.
+specification's RTL freeze section). The frozen RTL's partition has been routed twice (runs 30
+and 32, below); its top has not.
 
 `make signoff` has been started three times from a clean checkout with an empty build folder, and
-none has finished. Run 28 (b0c118b)
-stalled in the partition's detailed route at 367 violations under the context port's pins, where
-760 hold buffers stood; the flow now takes the kit's `HB4xp67` hold cells (f392f67). Run 30
-(7b0717b) is the first to take the frozen RTL's partition to GDS: global route without overflow at
--25.3 ps of setup with hold met and 1,795 hold buffers, then a clean detailed route in 34 iterations
-(1 h 53 min). On the extraction the routed setup read -72.9 ps on 1,123 endpoints, more than the
-ECO stage's bar, so the stage left the database as it was, and the final report stopped on a fault
-of its own script after the GDS. Run 30 made no views, no top and no sign-off run, so its figures
-are not of record (runs/partition_route.rst). Its routed partition is drawn in
-`doc/tile_column_routed.png`.
+none has finished. Run 28 (b0c118b) stalled in the partition's detailed route at 367 violations
+under the context port's pins; the flow now takes the kit's `HB4xp67` hold cells (f392f67). Run 30
+(7b0717b) took the frozen RTL's partition to GDS: global route at -25.3 ps with 1,795 hold
+buffers, a clean detailed route, and -72.9 ps on 1,123 endpoints on the extraction, more than the
+ECO stage's bar then; its final report stopped on a fault of its own script, so it made no views,
+no top and no sign-off run. Its routed partition is drawn in `doc/tile_column_routed.png`. A
+sign-off run by hand on it (not of record) passed routing, DRC, LVS, equivalence, SDC, constraints
+and exceptions and met hold at every corner (runs/partition_route.rst).
 
-A sign-off run by hand on run 30's partition (timing, layout, decks and logic groups; not of record)
-passes routing, DRC, LVS, equivalence, placement, SDC, constraints and exceptions, and meets hold at
-every corner and the port-register skew bar. It misses setup (-72.9 ps), slew at SS (251 pins), one
-clock pin's slew at typical (92.3 ps against 60), and the grid and IR checks, since the skipped ECO
-stage left 1,882 supply pins of late cells on no net. The fixes since then, each with its record:
+Run 32 (`make signoff` on a clean clone of ff2a766, resumed with the later flow commits) is the
+furthest so far. With port buffers at their pins and the global route's repair working to a 40 ps
+margin, the global route read -19.6 ps with 1,638 hold buffers, the detailed route ended clean in
+33 iterations, and the extraction read -34.3 ps on 157 endpoints (TNS -1.43 ns), a seventh of run
+30's misses. Its ECO stage then made the partition worse: its `repair_design` timed the nets that it
+made on wire-load models and buffered long row-write input wires with `HB1xp67` hold cells, and the
+final report read -499.0 ps at SS (TNS -71.6 ns). The run was stopped at its views, so no top was
+built on it and no sign-off run of record exists. Found and fixed on the way (each with its
+record):
 
-- port buffers at their pins, where the port budgets count them (7898d39): on run 28's placement
-  the global route then read -4.8 ps with 1,973 hold buffers (run 31, scratch), and the
-  `seq_frame_start` clear no longer fails;
-- the global route's repair works to a 40 ps setup margin for what detailed routing loses, and the
-  final report reads the wire length from the router's log (ea0a5aa, ff2a766);
-- the ECO stage connects supply pins in every case, repairs slew and capacitance on the extraction,
-  and repairs timing up to 2,000 failing endpoints (c76ef0e): on run 30's routed database it took
-  setup from 1,108 endpoints at -72.9 ps to 30 at -55.6 ps (scratch). The rest is the row-write
-  path's head gate, whose registers the tree splits over two branches;
-- the ECO stage routes again when the router finds no access point for a pin (DRT-1231), which
-  stopped the first scratch ECO on run 30 (a7c1712).
+- the flow's `global_connect` skips do-not-touch cells, so the clock tree's 925 buffers had their
+  supply pins on no net in run 32 (941 in run 30), which failed sign-off's grid check; the finish
+  stage now connects them and stops if any supply pin is left open (a333682);
+- the ECO stage keeps the kit's hold cells out of its slew and setup repairs (48229b7); how it
+  should estimate the nets that it makes is open: placement estimates before the SPEF stopped its
+  incremental global route (GRT-0703) in a scratch run. A scratch ECO with the hold cells kept out
+  was under way at this commit;
+- threshold-voltage swaps keep their wires in the ECO (561 nets routed again, against 1,585), and
+  nets that the detailed route leaves with violations are routed again (c426d2a, 6becdc1);
+- a rehearsal of the top's stages on run 30's views found the top's flow mode timing the partition
+  model's test-mode reset bypass at the functional period (-921.7 ps after the tree; now bounded by
+  the shift period in the flow mode only, 5d63fb9) and the top's global route stopping on an
+  overflow of two tracks at a 10% reserve (now 8%, b83879c); runs/top_route.rst;
+- the estimate at global route reads signal wire capacitance about 15% below the extraction
+  (median of 12,437 nets on run 30); a global route with the estimate's capacitance scaled by 1.15
+  spent 507 more cells without a better estimate on the kit's figures (run 33, scratch), so it is
+  not in the flow.
 
-Run 32 (`make signoff` on a clean clone of ff2a766) reached global routing without overflow at
--19.6 ps of setup (`cdef_rsp_ready` into the response counter; the left-context clear -0.4 ps),
-hold +28.1 ps SS and +7.5 ps FF, and was stopped at the start of its detailed route. It resumes
-from there with the commits after it, which change only the ECO stage and the records. No run of
-record exists yet: the figures below are from runs 16 and 18 unless a row names another run.
+The figures below are from runs 16 and 18 unless a row names another run.
 
 The partition's grid now has coarser M5 straps over the bank SRAMs and no halo round them
 (ad69eab). The global route cleared overflow in eight rounds with it (runs 27 and 28), and the
@@ -94,6 +98,7 @@ are typical only, so every timing figure is an estimate.
 | Partition insertion delay and skew | - | 317-455 ps, 137 ps at SS; 205-301 ps, 96 ps at FF | run 16, `clock-report-tile_column` |
 | Partition clock tree and global route, frozen RTL | - | after the tree setup -4.2 ps, hold +10.0 ps; at global route setup -25.3 ps (TNS -0.30 ns), hold +26.4 ps SS / +10.0 ps FF, 1,795 hold buffers (5,788 in run 28, 10,473 in run 22); with port buffers at their pins -4.8 ps and 1,973 hold buffers | runs 30 (`make signoff`, 7b0717b) and 31 (scratch); runs/partition_route.rst |
 | Partition routed, frozen RTL (not of record) | - | detailed route 0 violations after 34 iterations; extracted setup -72.9 ps on 1,123 endpoints, hold met; hand-run sign-off: routing, DRC and LVS pass, 251 slew pins, one clock pin at 92.3 ps, port registers within the bar | run 30 (`make signoff`, 7b0717b, stopped at its final report) |
+| Partition routed, frozen RTL, run 32 (not of record) | - | global route -19.6 ps (TNS -0.04 ns), hold +28.1 / +7.5 ps, 1,638 hold buffers; detailed route 0 violations after 33 iterations; extracted before the ECO -34.3 ps on 157 endpoints, hold -0.5 ps; after the ECO of 6becdc1 -499.0 ps at SS, -114.5 ps at FF (its wire buffers of `HB1xp67`) | run 32, `make signoff` on ff2a766 resumed to a333682; runs/partition_route.rst |
 | Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, 7016291 |
 | Router violations | 0 | detailed router 0 at both levels; sign-off's own routing check 0 at the partition, 14,104 markers at the top from patches that the ECO stage dropped (fixed in 4231f67, 0 on run 18 rebuilt; open until the top is rebuilt) | runs 16 and 18 |
 | SLVT share | <= 35% | 8.97% partition, 6.61% top | `check-slvt-*`, runs 16 and 18 |
@@ -126,6 +131,9 @@ each that decided something.
 - `seq_frame_start` clears 2,048 left-context flops within its 500 ps budget from a pin on the north
   edge to flops in the south-west corner, about 230 um away. With its port buffer at the pin the
   path met at global route (run 31); it failed when the buffer stood 125 um from its pin (run 29).
+- The ECO stage times the nets that its repair makes on wire-load models (only the SPEF is read),
+  and on run 32 it made the partition 465 ps worse; placement estimates before the SPEF stopped
+  its incremental global route (GRT-0703). How it should estimate new nets is open.
 - The global route's estimate reads signal wire capacitance about 15% below the extraction after
   detailed routing (median of 12,437 nets; 30% or more on one net in ten), and long wires are as
   much slower (run 30, runs/partition_route.rst). The repair's 40 ps margin at global route stands
