@@ -54,6 +54,7 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 32  tile_column  ff2a766+ (4) det. route  -34.3     -1.43      -0.5       -         -        -         -        -         0     partition_route
 32  tile_column  ff2a766+ (4) final       -499.0    -71.64     9.1        -         56,360   8,379     52.22    0         0     partition_route
 33  tile_column  ff2a766+ (4) global rt.  -34.4     -0.12      2.1        1,683     56,749   8,435     52.38    0         -     partition_route
+35  tile_column  48229b7 (4)  final       -194.3    -1.84      -          -         -        -         -        -         0     partition_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -106,3 +107,6 @@ and the finish stage of a333682.
 Run 33 took run 32's tree in a scratch folder and ran the global route with the estimate's wire
 capacitance scaled by 1.15 for its repair (a hook kept out of the flow); its setup figures are
 timed again on the kit's estimate, as the other rows are.
+Runs 34 and 35 took run 32's routed database in scratch folders with the ECO stage of ff77c10 and
+48229b7; run 34 stopped in its repair (GRT-0703), and run 35's row is the flow's own final report
+on its result.

@@ -45,8 +45,9 @@ record):
   stage now connects them and stops if any supply pin is left open (a333682);
 - the ECO stage keeps the kit's hold cells out of its slew and setup repairs (48229b7); how it
   should estimate the nets that it makes is open: placement estimates before the SPEF stopped its
-  incremental global route (GRT-0703) in a scratch run. A scratch ECO with the hold cells kept out
-  was under way at this commit;
+  incremental global route (GRT-0703) in a scratch run, and with the hold cells kept out a scratch
+  ECO still read -194.3 ps after its route against -34.3 ps before it (run 35), so the ECO stage
+  makes the partition worse whenever its repair changes nets;
 - threshold-voltage swaps keep their wires in the ECO (561 nets routed again, against 1,585), and
   nets that the detailed route leaves with violations are routed again (c426d2a, 6becdc1);
 - a rehearsal of the top's stages on run 30's views found the top's flow mode timing the partition
