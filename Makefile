@@ -119,6 +119,10 @@ BACKEND_CORES := 8
 # TNS -12.1 ns) sizing and threshold-voltage swaps mended all but 30 in 266 s, and 1,585 nets were
 # routed again (runs/partition_route.rst).
 ECO_MAX_ENDPOINTS := 2000
+# The ECO's global-route estimate of the nets that its repair makes or changes takes the layers'
+# capacitance at this multiple of the kit's figures, the median of extracted over estimated signal
+# wire capacitance on run 30's partition (runs/partition_route.rst).
+ECO_WIRE_CAP_SCALE := 1.15
 
 define backend_rules
 $$($(1)_DIR)/cts.hash: $$($(1)_RESULTS)/3_place.odb FORCE
@@ -141,11 +145,11 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 # The timing ECO times the routed database from its extraction and repairs what is left, and its
 # result is the routed database that the final stage takes.
 $$($(1)_DIR)/eco.hash: $$($(1)_RESULTS)/5_3_fillcell.odb FORCE
-	@$(STAMP) $$@ $$($(1)_DIR)/grt.hash flow/scripts/eco.tcl constraints/$(1).sdc -s $(ECO_MAX_ENDPOINTS)
+	@$(STAMP) $$@ $$($(1)_DIR)/grt.hash flow/scripts/eco.tcl constraints/$(1).sdc -s $(ECO_MAX_ENDPOINTS) -s $(ECO_WIRE_CAP_SCALE)
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/eco.hash
 	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl ECO_SOURCE=5_3_fillcell ECO_RESULT=5_route \
-	  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
+	  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) ECO_WIRE_CAP_SCALE=$(ECO_WIRE_CAP_SCALE) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
 
 # The finish stage connects the supply pins of do-not-touch cells before its own connection, which
 # skips them (flow/scripts/final_connect.tcl).

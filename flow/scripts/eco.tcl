@@ -30,12 +30,7 @@ exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
 
 # PARASITICS AND CONSTRAINTS
 # The output loads are set before the budgets are measured, and the parasitics are read again
-# after them, since a load set after a timing update is not timed until then. The repair times the
-# nets that it creates or changes on wire-load models (EST-0027), since only the SPEF is read; on
-# run 32 it drove 44 to 53 fF of wire from HB1xp67 buffers, which the extraction after the ECO read
-# at -499 ps. Placement estimates made before the SPEF stopped the repair's incremental global
-# route (GRT-0703, no segment connects to the pin position) in a scratch run on run 32, so the
-# estimate of new nets is open.
+# after them, since a load set after a timing update is not timed until then.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -124,10 +119,49 @@ foreach net [$block getNets] {
   }
 }
 
+# ESTIMATES FOR THE NETS THAT THE REPAIR CHANGES
+# The repair times each net that it makes or changes on the session's estimate. With only the SPEF
+# read there is none, and it timed them on wire-load models (EST-0027): on run 32 it drove 43 to
+# 53 fF of wire from HB1xp67 buffers (final report -499.0 ps), and with the hold cells kept out
+# (run 35) its new and resized nets still came out slow, the worst a driver upsized from BUFx10 to
+# BUFx16f whose 39 fF, 192 um wire was routed again as 54 fF, 289 um with three times the vias
+# (-194.3 ps). The incremental global route had no route to start from, gave the changed nets no
+# new guides, and the detailed router routed them on the routing stage's old ones.
+# So the block is routed globally here as the routing stage routes it, with its reserve, every net
+# is estimated from that route, and the SPEF is read over the estimate: a net that the repair
+# leaves alone keeps its extracted parasitics, and one that it makes or changes is estimated from
+# its own global route, made again incrementally, whose guides the detailed router then follows.
+# Extraction read signal wires 12 to 17% heavier than the global route's estimate (median over
+# 12,437 nets of run 30's partition, runs/partition_route.rst), so the estimate takes the layers'
+# capacitance at ECO_WIRE_CAP_SCALE times the kit's figures; resistance and vias keep the kit's.
+remove_fillers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(GRT_LAYER_ADJUSTMENT)
+pin_access
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_estimate.rpt
+rename set_layer_rc kit_set_layer_rc
+proc set_layer_rc {args} {
+  set index [lsearch -exact $args -capacitance]
+  if {$index >= 0 && [lsearch -exact $args -via] < 0} {
+    lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $::env(ECO_WIRE_CAP_SCALE)}]
+  }
+  kit_set_layer_rc {*}$args
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+rename set_layer_rc {}
+rename kit_set_layer_rc set_layer_rc
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+puts "eco: SPEF read over the global route's estimate"
+report_worst_slack -max
+report_worst_slack -min
+
 # REPAIR
 # The kit's hold cells (HB1xp67 to HB4xp67) are for hold alone: slew, capacitance and setup repair
 # may not buffer with them, and the hold repair gets them back.
-remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
