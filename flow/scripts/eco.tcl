@@ -161,14 +161,19 @@ report_worst_slack -min
 
 # REPAIR
 # The kit's hold cells (HB1xp67 to HB4xp67) are for hold alone: slew, capacitance and setup repair
-# may not buffer with them, and the hold repair gets them back.
+# may not buffer with them, and the hold repair gets them back. The setup repair removes no buffer:
+# a removed buffer joins two routed nets into one to be routed again, and on run 32's routed
+# partition the repair of a68e39c stopped with a segmentation fault after buffer removals, where the
+# same repair without them finished in a scratch session on the same database. The same repair on
+# placement estimates in place of the global route's stopped with a segmentation fault at its
+# first move, with or without buffer removal.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set_dont_use $hold_cells
 repair_design_helper
 if {$repair_timing} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup -skip_buffer_removal
   unset_dont_use $hold_cells
   repair_timing_helper -hold
 }
