@@ -198,7 +198,10 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "eco: $changed nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The incremental global route may end over the reserve that the routing stage holds back for the
+# detailed router, which here routes only these nets among finished wires (run 32 at a261006:
+# GRT-0116 on 1,072 nets); its guides are taken all the same and the router's own count decides.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # PIN ACCESS
 # The router can stop with DRT-1231 on a pin that it finds no access point for, on a net that the
