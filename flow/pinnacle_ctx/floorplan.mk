@@ -15,3 +15,6 @@ export MACRO_PLACE_HALO = 2 2
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pinnacle_ctx/pdn.tcl
+# The strip under the partitions keeps its rails but no M5 straps, whose via stacks stood over about
+# a quarter of the column pins (flow/pinnacle_ctx/strip_straps.tcl).
+export POST_PDN_TCL = $(FLOW_DIR)/pinnacle_ctx/strip_straps.tcl
