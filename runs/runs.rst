@@ -53,8 +53,11 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 32  tile_column  ff2a766 (4)  global rt.  -19.6     -0.04      7.5        1,638     56,242   8,369     52.20    0         -     partition_route
 32  tile_column  ff2a766+ (4) det. route  -34.3     -1.43      -0.5       -         -        -         -        -         0     partition_route
 32  tile_column  ff2a766+ (4) final       -499.0    -71.64     9.1        -         56,360   8,379     52.22    0         0     partition_route
+32  tile_column  85f8c0b (4)  final       -43.1     -0.85      9.5        -         56,435   8,404     52.29    0         0     partition_route
 33  tile_column  ff2a766+ (4) global rt.  -34.4     -0.12      2.1        1,683     56,749   8,435     52.38    0         -     partition_route
 35  tile_column  48229b7 (4)  final       -194.3    -1.84      -          -         -        -         -        -         0     partition_route
+32  pinnacle_ctx 85f8c0b      global rt.  -68.8     -1.06      -8.3       -         8,911    1,134     70.27    0         -     top_route
+32  pinnacle_ctx 85f8c0b      det. route  -         -          -          -         -        -         -        -         82    top_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -107,6 +110,10 @@ and the finish stage of a333682.
 Run 33 took run 32's tree in a scratch folder and ran the global route with the estimate's wire
 capacitance scaled by 1.15 for its repair (a hook kept out of the flow); its setup figures are
 timed again on the kit's estimate, as the other rows are.
+Run 32 was resumed at 85f8c0b from its ECO stage, whose stamp alone had changed; its second final
+row is the finish stage's report after that ECO (SS setup, TNS and the lower hold of SS and FF).
+Its top rows are the global route's own figures (hold at FF) and the violations at which the
+top's detailed route held when the run was stopped (runs/top_route.rst).
 Runs 34 and 35 took run 32's routed database in scratch folders with the ECO stage of ff77c10 and
 48229b7; run 34 stopped in its repair (GRT-0703), and run 35's row is the flow's own final report
 on its result.

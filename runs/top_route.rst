@@ -173,3 +173,31 @@ it. The rehearsal is scratch: it is not a run of record and its figures are not 
   bypass arc into ``col1_cdef_req_ready``, which its repair could not move) and routed 1,994 nets
   again; its router read 658 violations after the first iteration, and the rehearsal was
   stopped there to free its threads, since run 32 takes the top with the later ECO stage.
+
+Run 32's top: the detailed route in the port strip
+--------------------------------------------------
+
+``make signoff`` in run 32's clone built the top at 85f8c0b on the views of run 32's final
+partition (eight threads). Global routing took 10 extra rounds and ended without overflow; the
+estimate after its repair read -68.8 ps of setup at SS (TNS -1.06 ns) and -8.3 ps of hold at FF,
+with 8,911 cells. The detailed route went from 134 violations (iteration 5) to 82, and then held
+at 82 through iterations 9 and 10, each on one thread for 12 minutes, so the run was stopped
+before its ECO stage.
+
+All 82 markers (``5_route_drc.rpt-10.rpt``: 47 shorts on M2, M3 and M4, 33 end-of-line and
+keep-out markers, 7 metal and cut spacing) lie in one window from x = 68 to 70 um and y = 0 to
+5 um: the south port strip under ``u_col0``'s context pins, between the die edge and the partition
+(y = 5.13 um). The nets are the top's context ports (``col0_ctx_rsp_data[111]``,
+``col0_ctx_req_data[3]``, ``[8]``) and the port buffers' nets beside them. In that strip the
+column pins stand on M3 and M5 at 24 to 48 nm pitch, and the strip's cells are the port buffers
+alone (``HB3xp67``, 22% of the area between x = 60 and 70 um, no more than in the other columns).
+The core grid put M5 straps into the strip at 1.8 um, each with M3 and M4 landing pads and vias on
+every rail (0.54 um): in each column about 23% of the M3 and M5 pins (160 and 60 of 690 and 263
+in ``u_col0``) stand within 50 nm of a strap in x, so their wires must leave their tracks inside
+the strip. Since the partition step (168.048 um) is no multiple of the strap pitch, the straps
+meet each column's pins at a different phase.
+
+The strip's straps serve no cell but the port buffers. A hook after the grid (aede404) removes the
+M5 straps of the strip under the partitions with their pads and the vias from M2 to M6 (12,474
+shapes on run 32's floorplan); the strip's rails keep their supply through the channels' straps.
+The top is being rebuilt from its floorplan with it in run 32's clone at this commit.

@@ -17,60 +17,77 @@ SRAM pairs in the band above them, the north-east keep-out and the empty east si
 The design is in its second pass and is **not signed off**. Both levels were routed to GDS on the
 RTL before the freeze (a511137), and a full sign-off run of each was made. The RTL is **frozen at
 6ce5a78**, which makes the changes that the first routed partition called for (see the
-specification's RTL freeze section). The frozen RTL's partition has been routed twice (runs 30
-and 32, below); its top has not.
+specification's RTL freeze section). The frozen RTL's partition has been routed and signed off
+once (run 32, below, with SIGNOFF FAIL); its top has been placed and globally routed, and its
+detailed route has not finished.
 
 `make signoff` has been started three times from a clean checkout with an empty build folder, and
 none has finished. Run 28 (b0c118b) stalled in the partition's detailed route at 367 violations
 under the context port's pins; the flow now takes the kit's `HB4xp67` hold cells (f392f67). Run 30
-(7b0717b) took the frozen RTL's partition to GDS: global route at -25.3 ps with 1,795 hold
-buffers, a clean detailed route, and -72.9 ps on 1,123 endpoints on the extraction, more than the
-ECO stage's bar then; its final report stopped on a fault of its own script, so it made no views,
-no top and no sign-off run. Its routed partition is drawn in `doc/tile_column_routed.png`. A
-sign-off run by hand on it (not of record) passed routing, DRC, LVS, equivalence, SDC, constraints
-and exceptions and met hold at every corner (runs/partition_route.rst).
+(7b0717b) took the frozen RTL's partition to GDS with -72.9 ps on 1,123 endpoints on the
+extraction; its final report stopped on a fault of its own script (runs/partition_route.rst).
 
-Run 32 (`make signoff` on a clean clone of ff2a766, resumed with the later flow commits) is the
-furthest so far. With port buffers at their pins and the global route's repair working to a 40 ps
-margin, the global route read -19.6 ps with 1,638 hold buffers, the detailed route ended clean in
-33 iterations, and the extraction read -34.3 ps on 157 endpoints (TNS -1.43 ns), a seventh of run
-30's misses. Its ECO stage then made the partition worse: its `repair_design` timed the nets that it
-made on wire-load models and buffered long row-write input wires with `HB1xp67` hold cells, and the
-final report read -499.0 ps at SS (TNS -71.6 ns). The run was stopped at its views, so no top was
-built on it and no sign-off run of record exists. Found and fixed on the way (each with its
-record):
+Run 32 (`make signoff` on a clean clone of ff2a766 with an empty build folder) is the furthest. It
+was resumed with the later commits, each time after checking that only the stamps of the stages
+that those commits change had moved (last at 85f8c0b, where only the ECO stage's stamp changed).
+Its partition went through the ECO stage of 85f8c0b, the finish stage, its views and a complete
+sign-off run:
 
+- **`tile_column`: SIGNOFF FAIL**, 24 checks passed; failed: `clocks`, only because the pending row
+  of the clocks had nothing left under it (every clock pin within 60 ps at typical, worst 52.5 ps;
+  port registers within 21.5 ps of their mean); open: `slack` (setup -43.1 ps at SS in `func`,
+  112 of 20,838 endpoints, TNS -0.85 ns; every other mode and corner met, hold met everywhere,
+  +9.5 ps worst at FF), `electrical` (19 pins over the 320 ps slew limit at SS, worst 374.5 ps) and
+  `ir` (VSS 0.55% against 0.4%, VDD 0.35%). Routing, DRC, LVS, grid, equivalence, bench,
+  gate-level simulation, coverage, mutants and the timing-constraint checks pass.
+- The project's checks on it: SLVT 12.40%, utilization 52.29%, the clock report, scan shift, the
+  memory map test and the four-state check pass; the final floorplan check fails its scan-order
+  item (291 changes of clock gate along the chains against at most 280 for 132 gates).
+- The top was then built on the partition's views: global route without overflow (setup -68.8 ps
+  at SS, hold -8.3 ps at FF on the estimate, 8,911 cells), and its detailed route held at 82
+  violations for two iterations in a 2 x 6 um window of the south port strip under `u_col0`'s
+  context pins, and was stopped. The core grid's M5 straps stood over about a quarter of the
+  column pins in that strip; the grid now leaves them out of the strip (aede404), and the top is
+  being rebuilt from its floorplan with it at this commit (runs/top_route.rst). No top sign-off run,
+  flat timing or hand-off of this run exists yet.
+
+Found and fixed on the way (each with its record):
+
+- the ECO stage timed the nets that its repair made or changed on wire-load models (only the SPEF
+  was read), so on run 32 it made the partition worse (-499.0 ps, then -194.3 ps in a scratch ECO).
+  It now routes the block globally in its session, estimates every net from that route with the
+  layers' capacitance at 1.15 times the kit's, reads the SPEF over the estimate, repairs without
+  buffer removal, and takes the incremental route's guides for the changed nets (a68e39c, a261006,
+  85f8c0b). On run 32 the final report then read -43.1 ps (TNS -0.85 ns) against -34.3 ps (TNS
+  -1.43 ns) before the ECO, with hold and 270 of 289 electrical misses mended;
 - the flow's `global_connect` skips do-not-touch cells, so the clock tree's 925 buffers had their
-  supply pins on no net in run 32 (941 in run 30), which failed sign-off's grid check; the finish
-  stage now connects them and stops if any supply pin is left open (a333682);
-- the ECO stage keeps the kit's hold cells out of its slew and setup repairs (48229b7); how it
-  should estimate the nets that it makes is open: placement estimates before the SPEF stopped its
-  incremental global route (GRT-0703) in a scratch run, and with the hold cells kept out a scratch
-  ECO still read -194.3 ps after its route against -34.3 ps before it (run 35), so the ECO stage
-  makes the partition worse whenever its repair changes nets;
-- threshold-voltage swaps keep their wires in the ECO (561 nets routed again, against 1,585), and
-  nets that the detailed route leaves with violations are routed again (c426d2a, 6becdc1);
+  supply pins on no net; the finish stage connects them and stops if any supply pin is left open
+  (a333682);
+- threshold-voltage swaps keep their wires in the ECO, and nets that the detailed route leaves with
+  violations are routed again (c426d2a, 6becdc1);
 - a rehearsal of the top's stages on run 30's views found the top's flow mode timing the partition
-  model's test-mode reset bypass at the functional period (-921.7 ps after the tree; now bounded by
-  the shift period in the flow mode only, 5d63fb9) and the top's global route stopping on an
-  overflow of two tracks at a 10% reserve (now 8%, b83879c); runs/top_route.rst;
+  model's test-mode reset bypass at the functional period (now bounded by the shift period in the
+  flow mode only, 5d63fb9) and the top's global route stopping on an overflow of two tracks at a
+  10% reserve (now 8%, b83879c); runs/top_route.rst;
 - the estimate at global route reads signal wire capacitance about 15% below the extraction
   (median of 12,437 nets on run 30); a global route with the estimate's capacitance scaled by 1.15
   spent 507 more cells without a better estimate on the kit's figures (run 33, scratch), so it is
   not in the flow.
 
-The figures below are from runs 16 and 18 unless a row names another run.
+The figures below are from runs 16 and 18 unless a row names another run; the partition's come from run 32's sign-off run.
 
-The partition's grid now has coarser M5 straps over the bank SRAMs and no halo round them
-(ad69eab). The global route cleared overflow in eight rounds with it (runs 27 and 28), and the
-sign-off `ir` check read 0.286% on VDD and 0.289% on VSS on run 16 with this grid rebuilt. The
+The partition's grid has coarser M5 straps over the bank SRAMs and no halo round them
+(ad69eab). The global route cleared overflow in eight rounds with it (runs 27 and 28); on run 32
+the sign-off `ir` check read 0.35% on VDD and 0.55% on VSS, both worst at one large clock buffer
+of the tree's register branch, whose VSS spot is not yet analysed. The
 top's tree hooks (tried on run 16's views) and its grid and bump map (estimated on run 18's
 database) were made in scratch folders and wait for the top's rebuild. Every miss stands in
 `signoff/pending` with its figure.
 
-Routed figures come from run 16 (partition, RTL a511137, back-end settings of 5a88870) and run 18
-(top, 5a88870 and the settings of the commits after it, with its tree built against the views of
-the globally routed partition). Figures of the frozen RTL name their run. The SRAMs' timing views
+Routed figures of the partition come from run 32 (frozen RTL, `make signoff` resumed to
+85f8c0b) where a row names it; the top's come from run 18 (RTL a511137, 5a88870 and the settings
+of the commits after it, with its tree built against the views of the globally routed partition),
+since the frozen RTL's top has not finished its route. The SRAMs' timing views
 are typical only, so every timing figure is an estimate.
 
 | Target | Limit | Measured | Run, commit |
@@ -86,23 +103,23 @@ are typical only, so every timing figure is an estimate.
 | Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | sign-off `coverage`, 6ce5a78 |
 | Partition cells (synthesis) | statement 26,000, plan 52,000 (size check to 78,000) | 51,904 on the frozen RTL (47,947 before the freeze) | run 19, 6ce5a78 |
 | Top cells, own logic (synthesis) | statement 10,000, plan 3,700 (`cells` entry 4,000, size check to 6,000) | about 3,680 (3,677 in run 18 on the same top RTL) | run 12, 7016291 |
-| Partition utilization (routed) | 53% +- 1 | 52.58% | run 16, `check-utilization` |
+| Partition utilization (routed) | 53% +- 1 | 52.29% | run 32, `check-utilization` |
 | Partition die | plan about 140 x 205 um core | 156.4 x 231.7 um | run 16 |
 | Top die | 3:1 | 800.3 x 266.8 um | run 18 |
-| Partition setup WNS, slow, routed | >= 0 | -186.3 ps (open) | run 16, sign-off `slack` |
-| Partition hold WNS, fast, routed | >= 0 | -45.8 ps (open) | run 16, sign-off `slack` |
+| Partition setup WNS, routed | >= 0 | -43.1 ps at SS in `func` (open; 112 endpoints, TNS -0.85 ns, the row-write seam path); +61.3 ps at typical, +106.9 ps at FF; `shift` met at every corner | run 32 (85f8c0b), sign-off `slack` |
+| Partition hold WNS, routed | >= 0 | +24.3 ps at SS, +15.5 ps at typical, +9.5 ps at FF, both modes | run 32 (85f8c0b), sign-off `slack` |
 | Top setup WNS, slow, routed | >= 0 | -266.8 ps (open, the partitions' own input paths) | run 18, sign-off `slack` |
 | Flat timing, setup / hold | >= 0 | -181.0 ps / -73.2 ps (open) | `check-flat-timing`, runs 16 and 18 |
 | Top hold WNS, routed | >= 0 | -55.6 ps at SS, -41.9 ps at FF (open) | run 18, sign-off `slack` |
-| Static IR drop, partition | <= 0.4% | 0.99% VDD, 0.79% VSS (open); 0.286% / 0.289% with the grid of ad69eab on run 16's database | run 16, sign-off `ir` |
+| Static IR drop, partition | <= 0.4% | 0.35% VDD, 0.55% VSS (open; both worst at one clock buffer, `clkbuf_3_3__f_clknet_root_574_regs`) | run 32 (85f8c0b), sign-off `ir` |
 | Static IR drop, top, from the bump map | <= 1.6% | 2.29% VDD, 2.46% VSS (open); estimate 0.94% / 0.91% with each partition's power and the grid and bump map of 56335eb, not yet routed | run 18, sign-off `ir` (estimate on run 18 with the grid rebuilt) |
-| Partition insertion delay and skew | - | 317-455 ps, 137 ps at SS; 205-301 ps, 96 ps at FF | run 16, `clock-report-tile_column` |
+| Partition insertion delay and skew | - | 376-452 ps, 75.6 ps at SS; 237-301 ps, 63.3 ps at FF; clock-pin slew 52.5 ps at typical (bar 60), port registers within 21.5 ps of their mean (bar 50) | run 32 (85f8c0b), `clock-report-tile_column` and sign-off `clocks` |
 | Partition clock tree and global route, frozen RTL | - | after the tree setup -4.2 ps, hold +10.0 ps; at global route setup -25.3 ps (TNS -0.30 ns), hold +26.4 ps SS / +10.0 ps FF, 1,795 hold buffers (5,788 in run 28, 10,473 in run 22); with port buffers at their pins -4.8 ps and 1,973 hold buffers | runs 30 (`make signoff`, 7b0717b) and 31 (scratch); runs/partition_route.rst |
 | Partition routed, frozen RTL (not of record) | - | detailed route 0 violations after 34 iterations; extracted setup -72.9 ps on 1,123 endpoints, hold met; hand-run sign-off: routing, DRC and LVS pass, 251 slew pins, one clock pin at 92.3 ps, port registers within the bar | run 30 (`make signoff`, 7b0717b, stopped at its final report) |
-| Partition routed, frozen RTL, run 32 (not of record) | - | global route -19.6 ps (TNS -0.04 ns), hold +28.1 / +7.5 ps, 1,638 hold buffers; detailed route 0 violations after 33 iterations; extracted before the ECO -34.3 ps on 157 endpoints, hold -0.5 ps; after the ECO of 6becdc1 -499.0 ps at SS, -114.5 ps at FF (its wire buffers of `HB1xp67`) | run 32, `make signoff` on ff2a766 resumed to a333682; runs/partition_route.rst |
+| Partition routed, frozen RTL, run 32 | - | global route -19.6 ps (TNS -0.04 ns), hold +28.1 / +7.5 ps, 1,638 hold buffers; detailed route 0 violations after 33 iterations; extracted before the ECO -34.3 ps on 157 endpoints, hold -0.5 ps, 289 slew or capacitance pins; after the ECO of 85f8c0b (33 more hold buffers, 1,072 nets routed again, 0 violations) -43.1 ps, 19 slew pins; sign-off: routing, DRC, LVS, grid, equivalence, gate-level simulation pass | run 32, `make signoff` on ff2a766 resumed to 85f8c0b; runs/partition_route.rst |
 | Top placed setup WNS | >= -50 ps | -48.3 ps | run 12, 7016291 |
-| Router violations | 0 | detailed router 0 at both levels; sign-off's own routing check 0 at the partition, 14,104 markers at the top from patches that the ECO stage dropped (fixed in 4231f67, 0 on run 18 rebuilt; open until the top is rebuilt) | runs 16 and 18 |
-| SLVT share | <= 35% | 8.97% partition, 6.61% top | `check-slvt-*`, runs 16 and 18 |
+| Router violations | 0 | partition: detailed router 0 and sign-off `routing`, `drc`, `lvs` pass (run 32); top: 14,104 markers on run 18 from patches that the ECO stage dropped (fixed in 4231f67, 0 on run 18 rebuilt), and run 32's top detailed route stopped at 82 violations in the port strip (grid fix aede404) | runs 32 and 18 |
+| SLVT share | <= 35% | 12.40% partition (run 32), 6.61% top (run 18) | `check-slvt-*` |
 | Scan chains | 8 a partition, 2 in the top | 8 x 1,188, 722 and 211 flops, shifted through on the final netlists | `scan-shift-*`, runs 16 and 18 |
 
 The first complete runs of the sign-off command are summarized in `runs/signoff_first.rst`. At the
@@ -132,9 +149,21 @@ each that decided something.
 - `seq_frame_start` clears 2,048 left-context flops within its 500 ps budget from a pin on the north
   edge to flops in the south-west corner, about 230 um away. With its port buffer at the pin the
   path met at global route (run 31); it failed when the buffer stood 125 um from its pin (run 29).
-- The ECO stage times the nets that its repair makes on wire-load models (only the SPEF is read),
-  and on run 32 it made the partition 465 ps worse; placement estimates before the SPEF stopped
-  its incremental global route (GRT-0703). How it should estimate new nets is open.
+- The ECO stage's repair estimates the nets that it makes or changes from a global route made in
+  its session, 12 to 17% light in wire capacitance on the median, which it scales by 1.15; on run
+  32 it read -27.8 ps where the extraction after its route read -43.1 ps, and it keeps no slew
+  margin, so 19 pins stay over the slew limit. Its setup repair removes no buffer, since a buffer
+  removal ended in a segmentation fault of the repair (a68e39c); placement estimates in place of
+  the global route's end in one at the first move.
+- The row-write seam path (`u_rw.seam_addr` to `u_rw.seam_data`) crosses the partition's height
+  three times on single-sink wires of 26 to 42 fF, about 240 ps of its delay at SS; it is the
+  partition's worst path at every stage from global route on, and sizing cannot take it back.
+- The scan chains were put in clock order before the tree; the final partition changes clock gate
+  291 times along its chains against the check's bound of 280 for 132 gates (run 32).
+- The top's south port strip carries every column pin at 24 to 48 nm pitch among the port
+  buffers; with the core grid's M5 straps over it the top's detailed route stalled at 82
+  violations under `u_col0` (run 32). The straps are now out of the strip (aede404); its rails are
+  fed from the channels' straps, which the top's `ir` check has not yet judged.
 - The global route's estimate reads signal wire capacitance about 15% below the extraction after
   detailed routing (median of 12,437 nets; 30% or more on one net in ten), and long wires are as
   much slower (run 30, runs/partition_route.rst). The repair's 40 ps margin at global route stands
