@@ -58,6 +58,8 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 35  tile_column  48229b7 (4)  final       -194.3    -1.84      -          -         -        -         -        -         0     partition_route
 32  pinnacle_ctx 85f8c0b      global rt.  -68.8     -1.06      -8.3       -         8,911    1,134     70.27    0         -     top_route
 32  pinnacle_ctx 85f8c0b      det. route  -         -          -          -         -        -         -        -         82    top_route
+32  pinnacle_ctx aede404      det. route  -52.2     -         -8.8       -         -        -         -        -         0     top_route
+32  pinnacle_ctx aede404      final       -0.3      -0.00      -8.9       -         9,101    1,154     70.28    0         0     top_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -113,7 +115,9 @@ timed again on the kit's estimate, as the other rows are.
 Run 32 was resumed at 85f8c0b from its ECO stage, whose stamp alone had changed; its second final
 row is the finish stage's report after that ECO (SS setup, TNS and the lower hold of SS and FF).
 Its top rows are the global route's own figures (hold at FF) and the violations at which the
-top's detailed route held when the run was stopped (runs/top_route.rst).
+top's detailed route held when the run was stopped (runs/top_route.rst); its aede404 rows are the
+top rebuilt from its floorplan with the strip's grid fix (the ECO stage's reading of the
+extraction, then the finish stage's report).
 Runs 34 and 35 took run 32's routed database in scratch folders with the ECO stage of ff77c10 and
 48229b7; run 34 stopped in its repair (GRT-0703), and run 35's row is the flow's own final report
 on its result.

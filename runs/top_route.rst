@@ -200,4 +200,28 @@ meet each column's pins at a different phase.
 The strip's straps serve no cell but the port buffers. A hook after the grid (aede404) removes the
 M5 straps of the strip under the partitions with their pads and the vias from M2 to M6 (12,474
 shapes on run 32's floorplan); the strip's rails keep their supply through the channels' straps.
-The top is being rebuilt from its floorplan with it in run 32's clone at this commit.
+The top was rebuilt from its floorplan with it in run 32's clone (``make final-pinnacle_ctx`` at
+aede404, eight threads). Placement and the global route came out as before (-68.8 ps setup at SS,
+-8.3 ps hold at FF, 11 extra rounds, no overflow). The detailed route went from 2,778 violations
+to 14 after five iterations, all still in the same window (shorts and end-of-line markers on M2
+and M4 between the port buffers' nets and the context pins at the partition's edge, y = 4.7 to
+5.0 um), and to 0 after ten iterations (38 minutes, 8.4 GB peak), where the run before had held at
+82. The strip's remaining crowding at x = 68 to 70 um is not explained.
+
+Its ECO stage (85f8c0b's, the first at the top with the global route in the session) read -52.2 ps
+of setup and -8.8 ps of hold on 41 endpoints and one slew pin on the extraction; its repair
+buffered three nets for slew, resized 19 cells and added one buffer for setup (+0.3 ps on its
+estimate) and three hold buffers, and stopped with hold at -8.8 ps on ``u_col1/ctx_rsp_ready``
+(RSZ-0064). 771 nets were routed again, 0 violations after the ECO route. The finish stage's own
+report (flow mode, its extraction):
+
+===================================== =======================================================
+Final database, run 32's top          flow's final report, SS and FF
+===================================== =======================================================
+Setup, SS / FF                        -0.27 ps (one endpoint) / +150.11 ps
+Hold, SS / FF                         +28.08 ps / -8.93 ps (TNS -64.4 ps)
+Cells / utilization / SLVT            9,101 / 70.28% / 5.86%
+Wire length, router violations        200,446 um, 0
+===================================== =======================================================
+
+The top's views, its sign-off run and flat timing have not run on it yet.

@@ -9,17 +9,18 @@ SRAM: each former 256x128 is two `fakeram_256x64` at one address, twelve per par
 
 ![Routed top](doc/pinnacle_ctx_routed.png)
 
-The routed top (`make image`): four partitions with 12 um channels, the top's logic and the seam
-SRAM pairs in the band above them, the north-east keep-out and the empty east sixth below it.
+The routed top of run 32 (`make image`; the flow's final database, not yet signed off): four
+partitions with 12 um channels, the top's logic and the seam SRAM pairs in the band above them,
+the north-east keep-out and the empty east sixth below it.
 
 ## State
 
 The design is in its second pass and is **not signed off**. Both levels were routed to GDS on the
 RTL before the freeze (a511137), and a full sign-off run of each was made. The RTL is **frozen at
 6ce5a78**, which makes the changes that the first routed partition called for (see the
-specification's RTL freeze section). The frozen RTL's partition has been routed and signed off
-once (run 32, below, with SIGNOFF FAIL); its top has been placed and globally routed, and its
-detailed route has not finished.
+specification's RTL freeze section). The frozen RTL's partition has been routed and run through
+sign-off once (run 32, below, with SIGNOFF FAIL); its top has been routed to GDS on it, and has
+not been run through sign-off.
 
 `make signoff` has been started three times from a clean checkout with an empty build folder, and
 none has finished. Run 28 (b0c118b) stalled in the partition's detailed route at 367 violations
@@ -47,9 +48,14 @@ sign-off run:
   at SS, hold -8.3 ps at FF on the estimate, 8,911 cells), and its detailed route held at 82
   violations for two iterations in a 2 x 6 um window of the south port strip under `u_col0`'s
   context pins, and was stopped. The core grid's M5 straps stood over about a quarter of the
-  column pins in that strip; the grid now leaves them out of the strip (aede404), and the top is
-  being rebuilt from its floorplan with it at this commit (runs/top_route.rst). No top sign-off run,
-  flat timing or hand-off of this run exists yet.
+  column pins in that strip; the grid now leaves them out of the strip (aede404). Rebuilt from its
+  floorplan with it (`make final-pinnacle_ctx` in run 32's clone), the top's detailed route ended
+  with 0 violations in ten iterations, its ECO with 0, and the flow's own final report read setup
+  -0.27 ps at SS (one endpoint), +150.1 ps at FF, hold +28.1 ps at SS and -8.9 ps at FF (TNS
+  -64.4 ps; the ECO's hold repair had stopped at -8.8 ps on `u_col1/ctx_rsp_ready`), 9,101 cells, 0
+  router violations
+  (runs/top_route.rst). The top's views, its sign-off run, flat timing and the hand-off of run 32
+  have not run yet; `make signoff` resumed in run 32's clone takes them next.
 
 Found and fixed on the way (each with its record):
 
@@ -162,8 +168,9 @@ each that decided something.
   291 times along its chains against the check's bound of 280 for 132 gates (run 32).
 - The top's south port strip carries every column pin at 24 to 48 nm pitch among the port
   buffers; with the core grid's M5 straps over it the top's detailed route stalled at 82
-  violations under `u_col0` (run 32). The straps are now out of the strip (aede404); its rails are
-  fed from the channels' straps, which the top's `ir` check has not yet judged.
+  violations under `u_col0` (run 32). The straps are now out of the strip (aede404), and the
+  rebuilt top routed clean; the strip's rails are fed from the channels' straps, which the top's
+  `ir` check has not yet judged. The last 14 violations of its route stood in the same window.
 - The global route's estimate reads signal wire capacitance about 15% below the extraction after
   detailed routing (median of 12,437 nets; 30% or more on one net in ten), and long wires are as
   much slower (run 30, runs/partition_route.rst). The repair's 40 ps margin at global route stands
