@@ -260,9 +260,10 @@ partition grid has M1 rails, M2 followpins, M5 vertical and M6 horizontal straps
 straps over every SRAM to reach its M4 supply pins. Its supply pins are the M6 straps. The top grid
 adds M7, M8 and M9 straps over the die, outside the keep-out, and joins the partitions at M6.
 The top's own rows have M1 and M2 rails and M5 and M6 straps, except that the 5 um port strip
-under the partitions has no M5 straps: there every column pin runs straight up on M3 or M5 at 24 to
-48 nm pitch, and the straps' via stacks stood over about a quarter of those pins (the top route's run record,
-run 32). The strip's rails are fed through the channels' straps and carry only the port buffers.
+under the partitions has no M5 straps: there every column pin runs straight up on M3 or M5 at 24
+to 48 nm pitch, and the straps' via stacks stood over about a quarter of those pins (the top
+route's run record, run 32). The strip's rails are fed through the channels' straps and carry only
+the port buffers.
 
 The static drop is judged from bumps on M9, one of each rail every 40 um or closer, each modelled as
 points on the M9 straps under its pad, with no bump in the keep-out. Each SRAM counts 3 mW. The 2%
