@@ -434,10 +434,14 @@ Known weaknesses
   repair (-55.6 ps, scratch). On run 32's global route the two copies' registers arrived within
   10 ps of each other (405 to 414 ps at SS). The gated branches no longer cross an SRAM stack.
 * The row-write path from ``u_rw.seam_addr`` to ``u_rw.seam_data`` crosses the partition's height
-  three times on buffered wires of 133 to 139 um (run 30), and it was the worst path left after
-  the ECO repair's estimate on run 32 (-21.6 ps).
+  three times on buffered wires of 133 to 139 um (run 30). It is the partition's worst path on
+  run 32's final database (-43.1 ps at SS in ``func``, sign-off ``slack``), where its three
+  single-sink wires read about 240 ps of its delay. The partition is not signed off.
 * The top's grid and bump map of 56335eb are judged by an estimate only (0.94% VDD and 0.91% VSS on
-  run 18 with the grid rebuilt). The top has not been routed with them.
+  run 18 with the grid rebuilt). Run 32's top was routed with them and with no M5 straps in the
+  port strip (aede404); the top's ``ir`` check has not run on it.
+* The partition's static drop on run 32 reads 0.35% on VDD and 0.55% on VSS against its 0.4% share,
+  both worst at one large clock buffer of the register branch.
 * Every partition input needs 40 to 60 ps of hold delay a bit. Hold was met at every corner on
   the first routed partition of the frozen RTL (run 30), with 1,795 ``HB4xp67`` hold buffers. The
   partition's port buffers are the kit's ``HB3xp67`` (about 1,100), which the placement's port
