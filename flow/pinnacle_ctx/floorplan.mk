@@ -15,6 +15,8 @@ export MACRO_PLACE_HALO = 2 2
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pinnacle_ctx/pdn.tcl
-# The strip under the partitions keeps its rails but no M5 straps, whose via stacks stood over about
-# a quarter of the column pins (flow/pinnacle_ctx/strip_straps.tcl).
+# The strip under the partitions keeps its rails and one M5 strap pair every TOP_STRIP_STRAP_PITCH
+# um, out of the way of the column pins, where the grid's straps at 1.8 um stood over about a
+# quarter of them (flow/pinnacle_ctx/strip_straps.tcl).
 export POST_PDN_TCL = $(FLOW_DIR)/pinnacle_ctx/strip_straps.tcl
+export TOP_STRIP_STRAP_PITCH = 10.8
