@@ -7,9 +7,9 @@ APB register file, the six seam SRAMs and the sequencer. The block has one suppl
 VSS), two asynchronous clocks and an APB slave. Its ports, registers and ordering rules are in the
 Pinnacle-CTX interface document, and its budgets are derived in the Pinnacle-CTX specification.
 
-The block is not signed off. The routed figures below come from run 16 (partition, RTL a511137) and
-run 18 (top, back-end settings of 5a88870 and later), both made before the RTL freeze at 6ce5a78.
-No level of the frozen RTL has been routed in detail yet, so every routed figure here predates it.
+The block is not signed off. The figures below come from ``make signoff`` run 36 (release 1.0):
+the top of run 36 on the partition of run 32, both of the frozen RTL (6ce5a78). The README gives
+each level's sign-off verdict, and ``signoff/pending`` every miss that remains.
 
 Outline and pins
 ----------------
@@ -27,24 +27,19 @@ the die holds no partition.
      - Measured
    * - ``pinnacle_ctx`` die
      - 223,000 um2, 3:1
-     - 800.3 x 266.8 um, 213,480 um2 (run 18)
+     - 801.1 x 267.0 um, 213,915 um2
    * - ``tile_column`` die
      - 38,000 um2
-     - 156.4 x 231.7 um, 36,228 um2 (run 16)
-   * - ``tile_column`` die, frozen RTL
-     - 38,000 um2
-     - 159.4 x 236.8 um, 37,746 um2 (floorplan of run 19, 6ce5a78)
+     - 156.4 x 231.9 um, 36,283 um2
    * - Channels between partitions
      - 12 um at most
-     - 11.66 um (run 18)
+     - 11.61 um (partition step 168.05 um)
    * - North-east keep-out
      - width / 6 by height / 3
-     - 133.4 x 88.9 um from (666.9, 177.8) um (run 18)
+     - 133.5 x 89.0 um from (667.6, 178.0) um
 
 The limits are the specification's. The top floorplan takes every dimension from the partition's
-LEF, so the frozen RTL's larger partition will also grow the top. By the same rule as in run 18, a
-partition of 159.4 x 236.8 um gives a top of about 815.7 x 271.9 um (221,800 um2), inside its
-limit. This size is computed, not built.
+LEF.
 
 The keep-out is left for the SoC's process monitor. The block puts no cell, macro, wire, grid shape
 or bump in it. The rest of the east sixth, below the keep-out, holds no cells and carries only the
@@ -104,35 +99,28 @@ to the registers, in the ``func`` mode (``shift`` reads the same):
      - FF
      - Source
    * - ``core_clk``, top registers and seam SRAMs
-     - 814 to 989 ps, mean 875, skew 174
-     - 513 to 651 ps, mean 558, skew 138
-     - run 18, ``clock-report-pinnacle_ctx``
-   * - ``core_clk``, top registers with the partitions at their views' longest path
-     - 740 to 989 ps, mean 874, skew 248
-     - 513 to 651 ps, mean 558, skew 138
-     - run 18, ``clock-report-pinnacle_ctx``
+     - 700 to 855 ps, mean 781, skew 155
+     - 447 to 563 ps, mean 495, skew 116
+     - run 36, ``clock-report-pinnacle_ctx``
    * - ``apb_pclk``, top registers
-     - 177 to 215 ps, mean 188, skew 38
-     - 110 to 133 ps, mean 118, skew 23
-     - run 18, ``clock-report-pinnacle_ctx``
-   * - ``core_clk``, partition registers and SRAMs
-     - 317 to 455 ps, mean 372, skew 137
-     - 205 to 301 ps, mean 233, skew 96
-     - run 16, ``clock-report-tile_column``
+     - 172 to 190 ps, mean 181, skew 18
+     - 99 to 110 ps, mean 105, skew 12
+     - run 36, ``clock-report-pinnacle_ctx``
+   * - ``core_clk``, partition registers and SRAMs from the partition's pin
+     - 376 to 452 ps, mean 417, skew 76
+     - 237 to 301 ps, mean 272, skew 63
+     - run 32, ``clock-report-tile_column``
    * - ``core_clk``, clock-tree path in the partition's Liberty views
-     - 252 to 393 ps (typical 202 to 317)
-     - 174 to 275 ps
-     - views of run 16
-   * - ``core_clk``, partition tree of the frozen RTL
-     - 408 to 452 ps, skew 45
-     - 244 to 285 ps, skew 41
-     - tree scripts of a71622b on run 14's placement
+     - 330 to 419 ps
+     - 214 to 282 ps
+     - views of run 32, as the top's clock report reads them
 
-The partition's Liberty views carry its clock-tree path, and the top's tree was balanced against
-it. ``make handoff`` writes Liberty views of the top as well, and these carry the top's own
-insertion delay. None has been built from the frozen RTL yet. Because the port budgets count from
-the mean clock arrival at the block's registers, the SoC must balance its tree against the delays
-above.
+The partition's Liberty views carry its clock-tree path, and the top's tree is balanced against it
+at SS. ``make handoff`` writes Liberty views of the top as well, and these carry the top's own
+insertion delay. Because the port budgets count from the mean clock arrival at the block's
+registers, the SoC must balance its tree against the delays above. The balance holds at SS only:
+at FF the top's registers stand about 23 ps earlier against the partitions than at SS, which
+costs hold on the top's inputs that pass one buffer into a partition (known weaknesses).
 
 Port budgets
 ------------
@@ -275,19 +263,18 @@ Power
 -----
 
 The block has one supply pair and no power domain or switch. Its supply pins are the M9 straps,
-2.0 um wide. Each rail has a strap every 16.8 um, a tenth of the step from one partition to the
-next, and a VDD and VSS pair is centred on every partition middle. The partition's supply pins are
-its M6 straps, which the top's M7 straps join. The pitches are those of the grid of 56335eb, whose
-partition step on run 18's die is 168.05 um.
+2.0 um wide. Each rail has a strap every 16.8 um, and a VDD and VSS pair is centred on every
+partition middle. The partition's supply pins are its M6 straps, which the top's M7 straps join.
+In the 5 um port strip under the partitions the top keeps one M5 strap pair every 10.8 um, away
+from the column pins (specification, Power and routing).
 
-The SoC places bumps on the M9 straps as the specification states (Power and routing). With the
-grid of 56335eb on run 18's die the map holds:
+The SoC places bumps on the M9 straps as the specification states (Power and routing). On run 36's
+die the map holds:
 
-* Columns of each rail 33.6 um apart (a fifth of the partition step), on every second M9 strap of
-  the rail, so that a VSS and a VDD column lie 1.6 um either side of each partition middle. The
-  first VSS column is at x = 14.56 um and the first VDD column at x = 17.76 um.
-* Seven rows of each rail, 38.11 um apart, with the VDD pads centred from y = 9.53 um and the VSS
-  pads from y = 28.58 um, so that pads of neighbouring columns are staggered by 19 um.
+* Columns of each rail 33.6 um apart, on every second M9 strap of the rail, so that a VSS and a
+  VDD column lie 1.6 um either side of each partition middle. The first VSS column is at
+  x = 14.58 um and the first VDD column at x = 17.78 um.
+* Seven rows of each rail, 38.15 um apart, with pads of neighbouring columns staggered by 19 um.
 * Pads 16 um square, 160 of VDD and 156 of VSS in 24 columns each. Sites that would touch the
   keep-out stay empty.
 
@@ -305,22 +292,16 @@ the drop in the package and bumps is outside this budget.
      - Measured
    * - Partition power, TT, workload
      - none
-     - 90.83 mW, counting each of its 13 SRAMs at 3 mW (run 16)
-   * - Top's own power, TT, workload
+     - 95.79 mW, counting each of its 13 SRAMs at 3 mW (run 32)
+   * - Block power, TT, workload
      - none
-     - 40.27 mW, the top's cells and its six seam SRAMs at 3 mW each (run 18)
-   * - Block power
-     - none
-     - about 404 mW, from the two figures above
+     - 421.7 mW (run 36, with each partition at 95.79 mW)
    * - Static drop, partition
      - 0.4%
-     - 0.99% VDD, 0.79% VSS (run 16). With the grid of 713cf14 on run 16's database, 0.287% and
-       0.300%.
+     - 0.35% VDD, 0.55% VSS (run 32, open), both at one clock buffer of the register branch
    * - Static drop, top
      - 1.6%
-     - 2.29% VDD, 2.46% VSS (run 18). With the grid and bump map of 56335eb and each partition at
-       90.83 mW, an estimate of 0.94% VDD and 0.91% VSS by sign-off ``ir`` on run 18 with its grid
-       rebuilt. The top has not been routed with this grid.
+     - 0.99% VDD, 0.97% VSS, at the middles of ``u_col3`` and ``u_col0`` (run 36)
 
 Usage rules for the tile engines
 --------------------------------
@@ -402,9 +383,8 @@ Notes on the views:
   monitor to overlap the block's outline in the keep-out. The partition's LEF obstructs its whole
   outline.
 
-No hand-off of the frozen RTL has been built yet, since neither level of it has been routed in
-detail. The partition views of run 16 were written outside ``make`` by the script as it stood
-before these rules, in the functional mode only.
+The hand-off of release 1.0 comes from run 36: the partition's views from run 32's final
+partition, the top's from run 36's final top, each ``MANIFEST`` naming the run and commit.
 
 Estimates
 ---------
@@ -420,36 +400,30 @@ SRAM views.
 Known weaknesses
 ----------------
 
-* The block is not signed off. Run 16 misses setup by 186.3 ps at SS and hold by 45.8 ps at FF,
-  and run 18 misses setup by 266.8 ps and hold by 55.6 ps, both at SS. Flat timing of both levels
-  reads -181.0 ps of setup and -73.2 ps of hold (runs 16 and 18).
+* The block is not signed off. The partition misses setup by 43.1 ps at SS in ``func`` on its
+  row-write seam path, has 19 pins over the slew limit at SS and 0.55% of VSS drop against its
+  0.4% (run 32). The top misses hold by 13.5 ps at FF on 19 inputs that pass one buffer into a
+  partition, and output setup by 2.0 ps at SS on three scan outputs (run 36). Flat timing reads
+  -78.1 ps of setup at SS and -20.5 ps of hold at FF (run 36).
 * Neighbouring columns can deadlock through the seam SRAMs unless the tile engines keep the first
   usage rule above. The design does not prevent it.
 * A row read right after its own column's row-write beats can take 7 to 20 cycles while the beats
   wait for gather entries. Three or four rows written in turn at unaligned positions took 313
   cycles for 40 beats. The interface allows both.
-* The partition's tree splits a gate's registers that lie on both sides of an SRAM over two copies
-  of the gate on separate branches. On the first routed partition of the frozen RTL (run 30) the
-  row-write head gate's two copies came about 50 ps apart, the worst setup path after an ECO
-  repair (-55.6 ps, scratch). On run 32's global route the two copies' registers arrived within
-  10 ps of each other (405 to 414 ps at SS). The gated branches no longer cross an SRAM stack.
-* The row-write path from ``u_rw.seam_addr`` to ``u_rw.seam_data`` crosses the partition's height
-  three times on buffered wires of 133 to 139 um (run 30). It is the partition's worst path on
-  run 32's final database (-43.1 ps at SS in ``func``, sign-off ``slack``), where its three
-  single-sink wires read about 240 ps of its delay. The partition is not signed off.
-* The top's grid and bump map of 56335eb are judged by an estimate only (0.94% VDD and 0.91% VSS on
-  run 18 with the grid rebuilt). Run 32's top was routed with them and with no M5 straps in the
-  port strip (aede404); the top's ``ir`` check has not run on it.
-* The partition's static drop on run 32 reads 0.35% on VDD and 0.55% on VSS against its 0.4% share,
-  both worst at one large clock buffer of the register branch.
-* Every partition input needs 40 to 60 ps of hold delay a bit. Hold was met at every corner on
-  the first routed partition of the frozen RTL (run 30), with 1,795 ``HB4xp67`` hold buffers. The
-  partition's port buffers are the kit's ``HB3xp67`` (about 1,100), which the placement's port
-  buffering takes since the flow allows the hold cells, so each port path carries 60 to 70 ps of
-  buffer delay at SS.
+* The row-write path from ``u_rw.seam_addr`` to ``u_rw.seam_data`` runs from the head register in
+  the south strip to the write gathers' acceptance logic at the north end of the stripe SRAM stack
+  and back in one cycle, about 240 ps of wire at SS. It is the partition's worst path, and the fix
+  is an RTL change.
+* The top's tree is balanced against the partition's view at SS. Its register branch reaches the
+  mean through a chain of lightly loaded buffers whose delay falls further from SS to FF than the
+  partition's clock, so at FF the top's registers stand about 23 ps earlier against the
+  partitions, and inputs that pass one buffer into a partition miss hold there.
+* Every partition input needs 40 to 60 ps of hold delay a bit. The partition's port buffers are
+  the kit's ``HB3xp67`` (about 1,100), which the placement's port buffering takes since the flow
+  allows the hold cells, so each port path carries 60 to 70 ps of buffer delay at SS. The top's
+  output buffers are hold cells too.
 * ``seq_frame_start`` runs from a pin on the north edge to 2,048 left-context flops about 230 um
-  away within its 500 ps budget. With its port buffer at the pin it meets setup at global routing
-  (runs 31 and 32); on run 30, without that, 563 left-context flops missed setup once routed.
+  away within its 500 ps budget. With its port buffer at the pin it meets setup (runs 31 and 32).
 * The via pitches of the grids above M6 come from notes and a windowed DRC, not from a full run.
 * Three mutants survive, because they change only what the documents leave free. The bench cannot
   see the gather entries, so the held read cycles are checked in the stated cases only.

@@ -259,11 +259,15 @@ Partitions route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry on
 partition grid has M1 rails, M2 followpins, M5 vertical and M6 horizontal straps, and M5 and M6
 straps over every SRAM to reach its M4 supply pins. Its supply pins are the M6 straps. The top grid
 adds M7, M8 and M9 straps over the die, outside the keep-out, and joins the partitions at M6.
-The top's own rows have M1 and M2 rails and M5 and M6 straps, except that the 5 um port strip
-under the partitions has no M5 straps: there every column pin runs straight up on M3 or M5 at 24
-to 48 nm pitch, and the straps' via stacks stood over about a quarter of those pins (the top
-route's run record, run 32). The strip's rails are fed through the channels' straps and carry only
-the port buffers.
+The top's own rows have M1 and M2 rails and M5 and M6 straps at 1.8 um. In the 5 um port strip
+under the partitions every column pin runs straight up on M3 or M5 at 24 to 48 nm pitch, and the
+straps' via stacks stood over about a quarter of those pins (the top route's run record, run 32),
+so the strip keeps only one VDD and VSS strap pair in each 10.8 um, the pair farthest from the
+pins. The strip's rails carry only the port buffers. A rail fed at both ends drops with the square
+of its free length: with no strap between the channels (168 um apart) sign-off ``ir`` read 14.4%
+at the middle of the strip (run 32), so a free length of 10.8 um leaves about (5.4/78)^2 of that,
+0.07%, and the longest gap that the strip keeps (21.6 um, where a pair over a pin is left out)
+about 0.28%.
 
 The static drop is judged from bumps on M9, one of each rail every 40 um or closer, each modelled as
 points on the M9 straps under its pad, with no bump in the keep-out. Each SRAM counts 3 mW. The 2%
@@ -316,9 +320,10 @@ run 18's die leaves 160 VDD and 156 VSS pads in 24 columns each. The map is gene
 top's grid (``scripts/bump_sources.tcl``) into the top's sign-off configuration, and the generator
 fails when two columns of a rail are more than 40 um apart or two pads overlap.
 
-The drops below are estimates, taken on run 18's routed database with its grid drawn again, each
-partition at 90.83 mW and every SRAM at 3 mW from a typical-only model. The top has not been routed
-with this grid.
+The drops below are estimates, since every SRAM counts at 3 mW from a typical-only model. The first
+three rows were taken on run 18's routed database with its grid drawn again and each partition at
+90.83 mW. The last is sign-off ``ir`` on the top of run 36, routed with the grid of 56335eb and the
+port strip's straps of c8d12fc, each partition at its 95.79 mW of run 32.
 
 ========================================== ======= ======= ==========================================
 Grid and bump map                          VDD     VSS     Worst point
@@ -326,6 +331,8 @@ Grid and bump map                          VDD     VSS     Worst point
 b67a031, 135 VDD and 112 VSS pads          1.50%   1.73%   VSS 12.1 mV at ``u_col0``'s middle
 56335eb, 160 VDD and 156 VSS pads          0.94%   0.91%   6.6 mV and 6.4 mV on a partition middle
 56335eb with M8 taken as ideal             0.76%   0.75%   on every partition middle
+Run 36, routed (c8d12fc)                   0.99%   0.97%   6.9 mV at ``u_col3``'s, 6.8 mV at ``u_col0``'s
+                                                           middle
 ========================================== ======= ======= ==========================================
 
 The first two rows are the sign-off ``ir`` check run on a copy of the top's configuration that

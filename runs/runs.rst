@@ -58,8 +58,17 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 35  tile_column  48229b7 (4)  final       -194.3    -1.84      -          -         -        -         -        -         0     partition_route
 32  pinnacle_ctx 85f8c0b      global rt.  -68.8     -1.06      -8.3       -         8,911    1,134     70.27    0         -     top_route
 32  pinnacle_ctx 85f8c0b      det. route  -         -          -          -         -        -         -        -         82    top_route
-32  pinnacle_ctx aede404      det. route  -52.2     -         -8.8       -         -        -         -        -         0     top_route
+32  pinnacle_ctx aede404      det. route  -52.2     -          -8.8       -         -        -         -        -         0     top_route
 32  pinnacle_ctx aede404      final       -0.3      -0.00      -8.9       -         9,101    1,154     70.28    0         0     top_route
+37  tile_column  ff2a766+ (4) clock tree  -9.2      -          9.9        -         -        -         -        -         -     partition_route
+37  tile_column  ff2a766+ (4) global rt.  -35.8     -0.55      5.6        1,779     56,368   8,379     52.22    0         -     partition_route
+32  pinnacle_ctx 8df8472      sign-off    +3.6      -          -12.0      -         9,101    1,154     70.28    0         0     top_route
+38  pinnacle_ctx aede404+     det. route  -52.2     -          -8.8       -         -        -         -        -         -     top_route
+36  pinnacle_ctx c8d12fc      global rt.  -68.2     -1.06      -8.3       -         8,911    1,134     70.27    0         -     top_route
+36  pinnacle_ctx c8d12fc      det. route  -67.9     -          -17.2      -         -        -         -        -         0     top_route
+36  pinnacle_ctx c8d12fc      final       +2.3      0.00       -17.2      -         9,312    1,176     70.29    0         0     top_route
+36  pinnacle_ctx 692e583      sign-off    +6.3      -          -13.5      -         9,312    1,176     70.29    0         0     top_route
+39  tile_column  ff2a766+ (4) global rt.  -19.6     -0.04      7.5        1,638     56,242   8,369     52.20    0         -     partition_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -121,3 +130,15 @@ extraction, then the finish stage's report).
 Runs 34 and 35 took run 32's routed database in scratch folders with the ECO stage of ff77c10 and
 48229b7; run 34 stopped in its repair (GRT-0703), and run 35's row is the flow's own final report
 on its result.
+Run 32's partition went through its sign-off again at 8df8472 with no flow stage redone, and its
+top's views, sign-off and flat timing ran there (the top's sign-off row: setup at SS and hold at
+FF from the sign-off command). Run 37 took run 32's placed partition in a scratch folder on six
+threads through the tree and the global route with the chains put in the order of the gates'
+copies after the tree (a script kept out of the flow); its hold-buffer count leaves out the port
+buffers, as run 32's does. Run 38 ran the top's ECO stage on run 32's routed top in a scratch
+folder with a second hold pass at a 0 ps margin, and was stopped after that pass placed no buffer.
+Run 36 is run 32's build folder copied, with the checkout at c8d12fc bound at run 32's path, so
+that the stages' content stamps held: ``make signoff`` rebuilt only the top, from its floorplan,
+on run 32's partition, and was stopped after the top's final report, measured and resumed at
+692e583 with the pending rows written from that measurement. Its detailed-route row is the ECO
+stage's reading of the extraction. Run 39 is run 37's control, without the new scan order.

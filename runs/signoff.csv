@@ -1,4 +1,30 @@
 name,figure,value
+pinnacle_ctx,bench_apb_access_cycles,1
+pinnacle_ctx,bench_apb_reset_first_access_cycles,3
+pinnacle_ctx,bench_cdef_access_per_kcycle,1231
+pinnacle_ctx,bench_cdef_read_latency_cycles,5
+pinnacle_ctx,bench_core_reset_first_accept_max_cycles,49
+pinnacle_ctx,bench_core_reset_first_accept_min_cycles,45
+pinnacle_ctx,bench_ctx_read_latency_cycles,4
+pinnacle_ctx,bench_ctx_update_per_kcycle,500
+pinnacle_ctx,bench_lr_access_per_kcycle,1470
+pinnacle_ctx,bench_lr_read_latency_cycles,5
+pinnacle_ctx,bench_lr_seam_read_latency_cycles,5
+pinnacle_ctx,bench_rw_to_read_cycles,6
+pinnacle_ctx,bench_seam_write_to_read_cycles,8
+pinnacle_ctx,cell_area_um2,1175.7
+pinnacle_ctx,core_area_um2,211613
+pinnacle_ctx,die_area_um2,213915
+pinnacle_ctx,excepted_endpoints,1194
+pinnacle_ctx,exceptions,12
+pinnacle_ctx,hold_slack_ns,-0.013511
+pinnacle_ctx,max_delays_ns,16
+pinnacle_ctx,period_ns,1
+pinnacle_ctx,power_mw,421.708
+pinnacle_ctx,setup_slack_ns,-0.002041
+pinnacle_ctx,synth_cells,3677
+pinnacle_ctx,timed_endpoints,13285
+pinnacle_ctx,wire_length_um,200492
 tile_column,bench_apb_access_cycles,1
 tile_column,bench_apb_reset_first_access_cycles,3
 tile_column,bench_cdef_access_per_kcycle,1231

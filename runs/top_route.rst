@@ -224,4 +224,144 @@ Cells / utilization / SLVT            9,101 / 70.28% / 5.86%
 Wire length, router violations        200,446 um, 0
 ===================================== =======================================================
 
-The top's views, its sign-off run and flat timing have not run on it yet.
+
+Run 32's top through sign-off (8df8472)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` resumed in run 32's clone at 8df8472 wrote the top's views (one session a corner
+and a mode) and ran the top's sign-off: **SIGNOFF FAIL**, 20 checks passed. Seven checks failed
+only on pending rows with nothing left under them (``macros``, ``routing``, ``drc``, ``lvs``,
+``clocks``, ``electrical``, ``record``): the rows had been written for run 18's top. What remains:
+
+* ``slack``: setup met at every corner and mode (+3.6 ps at SS, ``u_col3/seam_w_rd_valid`` to the
+  seam SRAM's address; +124.4 ps at typical, +180.5 ps at FF); hold -12.0 ps at FF in both modes,
+  ``col1_ctx_rsp_ready`` to ``u_col1``, 18 of 4,545 endpoints, -112 ps in all (below); hold +28.1 ps
+  at SS and +5.9 ps at typical.
+* ``ir``: 14.39% on VDD (101 mV at ``input1004``, 250.8/2.4 um) and 12.81% on VSS (89.6 mV at
+  ``input1041``, 252.5/2.2 um), against 1.6%: the port buffers in the middle of the strip under
+  ``u_col1``, whose rails had no strap left between the channels (aede404). The sign-off ran
+  with the committed bump sources, which the ``bump-sources`` check found older than this floorplan (the
+  feed points had moved by up to 0.24 um); the drop's place and size come from the strip.
+* ``levels``: the partition's run reads OPEN.
+
+Routing (13,992 signal nets, 0 opens, shorts or violations), DRC (258 rules), LVS, macros (the
+partition's LEF, Liberty and model equal the LEF that the top was laid out with), clocks (943 pins,
+49.9 ps worst clock-pin slew at typical, port registers within 27.4 ps), electrical (worst slew
+291.8 ps at SS), equivalence, bench, gate-level simulation, coverage, mutants and power (421.7 mW
+at typical on the workload) pass. The project's checks: SLVT 5.86%, the final floorplan check, the
+clock report and scan shift (34 chains) pass; ``bump-sources`` fails as above.
+
+Hold at FF into the partitions' inputs (run 32's top)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ``slack`` reads hold at FF -12.0 ps on ``col1_ctx_rsp_ready`` to ``u_col1``, 18 of 4,545
+endpoints, -112 ps in all, the same in both modes; all 18 are top input ports that a single port
+buffer carries to a partition pin (``ctx_rsp_ready``, ``lr_rsp_ready``, ``rw_data`` bits of the
+four columns). The port's minimum delay of 0 counts from the register at the mean clock arrival
+of the top's registers (``u_seam2.g_flow[0].read_served``), and the partition's Liberty gives its
+pin a hold time that holds the partition's own tree. At the two corners (sign-off's paths):
+
+==================================================== ============ ============
+col1_ctx_rsp_ready to u_col1 (hold)                  SS           FF
+==================================================== ============ ============
+Reference register's clock (top mean)                678.6 ps     433.8 ps
+Port buffer and wire                                 about 27 ps  26.4 ps
+Partition pin's clock                                415.9 ps     276.3 ps
+Partition pin's hold time (Liberty)                  270.3 ps     187.9 ps
+Pin clock plus hold time                             686.2 ps     464.2 ps
+Top mean less (pin clock plus hold time)             -7.6 ps      -30.4 ps
+==================================================== ============ ============
+
+The top's tree is lined up on the partition's view at SS (``CLOCK_TOP_OFFSET`` 0). Its register
+branch reaches the mean through a chain of 16 lightly loaded ``BUFx12f`` delay buffers (about
+9 ps each at FF), whose delay falls further from SS to FF (to about 0.64 of the SS figure at the
+reference register) than the partition's pin clock plus its hold time (0.68), where wire counts for
+more. So the top's registers stand 23 ps earlier against the partitions at FF than at SS, and
+the port paths with one buffer lose hold there. The repair cannot pad them: the same paths have
+14 to 32 ps of setup slack at SS on ``ctx_rsp_ready`` (flow report) against their 400 ps budget,
+and a hold buffer that gains 12 ps at FF costs about twice that at SS. The ECO stage's hold repair stopped at -8.8 ps on
+its estimate (RSZ-0064), and a scratch ECO on the same database with a second hold pass at a 0 ps
+margin (run 38) found 13 endpoints and placed no buffer. The fix lies in the top's clock balance:
+build the delay of the register branch from stages whose delay scales like the partition's
+(buffers driving wire rather than a chain of unloaded buffers), or line the tree up at both
+corners. Open.
+
+Straps back in the port strip (run 36)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip's drop follows from its rails: M1 and M2 followpins 18 nm wide at 0.54 um pitch, which
+without a strap between the channels carry the port buffers' current for up to 78 um each way. A
+rail fed at both ends drops with the square of its free length, so a strap pair every 10.8 um
+leaves (5.4 / 78)^2 of the 14.4%, about 0.07%. The grid hook of c8d12fc keeps, in each 10.8 um of
+the strip under a partition, the VDD and VSS pair that stands farthest from the partition's south
+pins, and leaves out a pair that stands over a pin where the pairs beside it stay within 21.6 um
+(about 0.28% at most). On run 32's top floorplan it keeps 46 pairs, 11 of them over a pin in the
+densest groups, where the 1.8 um straps had put about 220 of each column's 953 pins within 50 nm of
+a strap. The committed bump sources were regenerated from the same floorplan.
+
+Run 36 is run 32's build folder copied, with its checkout at c8d12fc bound at run 32's path so
+that the content stamps of the stages matched: ``make signoff`` redid only the top, from its
+floorplan, on run 32's partition (eight threads). The flow's own figures:
+
+===================================== ======================== ========================
+Top, SS unless named                  run 32 (aede404)         run 36 (c8d12fc)
+===================================== ======================== ========================
+Global route: setup, TNS              -68.8 ps, -1.06 ns       -68.2 ps, -1.06 ns
+Global route: hold at FF              -8.3 ps                  -8.3 ps
+Detailed route violations, iterations 2,778 to 0, 10           2,800 to 0, 9 (30 min)
+ECO: extraction, setup / hold         -52.2 / -8.8 ps          -67.9 / -17.2 ps
+ECO: nets routed again, violations    771, 0                   1,532, 1,076 to 0
+Final: setup SS / FF                  -0.27 / +150.1 ps        +2.33 / +136.8 ps
+Final: hold SS / FF                   +28.1 / -8.9 ps          +28.0 / -17.2 ps
+Final: cells, utilization             9,101, 70.28%            9,312, 70.29%
+Wire length                           200,446 um               200,492 um
+===================================== ======================== ========================
+
+The ECO's hold repair stopped at -17.2 ps on ``u_col1/ctx_rsp_ready`` with two buffers
+(RSZ-0064), for the reason above. Before its full sign-off the run was stopped after the final
+report, and ``signoff run --only slack,ir`` was made on its final database in a folder of its own:
+0.99% on VDD and 0.97% on VSS (against 1.6%), worst on the middles of ``u_col3`` and ``u_col0``
+where the estimate of 56335eb had put them; hold -13.5 ps at FF on 19 endpoints of the same kind
+as run 32's; and -2.0 ps of output setup at SS in ``func`` on ``scan_out[16]``, three endpoints,
+where ``u_col2/scan_out[0]`` reaches the pin through an ``HB2xp67`` port buffer (65 ps) and the
+flow's extraction had read +2.3 ps. The pending rows were written from these figures and the run
+resumed (692e583).
+
+Run 36's sign-off and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off on run 36 reads **SIGNOFF OPEN**, 27 checks passed; open: ``slack`` (the hold
+and output setup above, the same figures as the measurement before it) and ``levels`` (the
+partition's run is open). Routing (14,203 signal nets, no open, short or violation), DRC, LVS,
+ir (0.99% VDD, 0.97% VSS), clocks (clock-pin slew 49.7 ps at typical, port registers within
+27.4 ps), electrical (worst slew 289.0 ps at SS), macros, power (421.7 mW), bench, gate-level
+simulation, coverage and mutants pass. Every project check passes but flat timing and the
+partition's scan order, which stand in ``signoff/pending``; ``make signoff`` ends with
+"signoff: 4 open, not signed off".
+
+Flat timing (``make check-flat-timing``, both final netlists with each copy's SPEF):
+
+============================ ============================ ============================
+Flat, worst slack            run 32's top                 run 36's top
+============================ ============================ ============================
+func SS setup                -80.2 ps (u_col3)            -78.1 ps (u_col3)
+func SS setup, top's own     -13.8 ps                     -13.1 ps
+func FF hold                 -17.9 ps (top)               -20.5 ps (top)
+shift SS setup               met                          met
+shift FF hold                -17.9 ps (top)               -20.5 ps (top)
+============================ ============================ ============================
+
+The worst setup path runs from ``col3_ctx_rsp_ready`` into ``u_col3``'s context response register.
+The flat run reads the top's constraints, whose port budgets count from the mean clock arrival of
+every register of the clock, and in the flat design most of those stand inside the partitions
+(825.7 ps at SS against 677.4 ps in the top's own timing on run 36), so a port's budget starts
+later there than in either level's own timing. The worst hold path is the top's own scan path from
+``g_column_control[3].u_control/data_out[2]`` into ``east_edge_ready`` (capture clock 559.8 ps,
+launch 438.1 ps, 50.6 ps of reconvergence credit), which the top's own sign-off meets; why the two
+differ was not traced.
+
+``signoff run --release`` was tried at both levels on run 36's databases, each in a folder of its
+own: ``tile_column`` reads SIGNOFF FAIL, 26 checks passed
+(the record among them), with ``ir``, ``slack`` and ``electrical`` failing, since the release bars
+admit no open item; ``pinnacle_ctx`` reads SIGNOFF FAIL, 28 checks passed, with ``slack`` and
+``levels`` failing.
