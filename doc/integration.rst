@@ -242,8 +242,8 @@ constrained, and no capture or at-speed test mode is timed.
    * - ``scan_in[8c+7:8c]`` to ``scan_out[8c+7:8c]``
      - ``core_clk``
      - column c, eight chains
-     - 1,188 each
-     - 0
+     - 1,225 or 1,226
+     - 1 on the chains of 1,225, 0 on the others
    * - ``scan_in[32]`` to ``scan_out[32]``
      - ``core_clk``
      - top, core domain
@@ -255,9 +255,8 @@ constrained, and no capture or at-speed test mode is timed.
      - 211
      - 1
 
-The lengths and inversions come from ``scan-shift-pinnacle_ctx`` on the final netlists of runs 16
-and 18. The frozen RTL adds output registers to the partition, so its chain lengths will differ.
-They have not been measured yet.
+The lengths and inversions come from ``scan-shift-pinnacle_ctx`` on the final netlists of run 36,
+which shifts a pattern through all 34 chains of the block.
 
 Power
 -----

@@ -1,7 +1,7 @@
 Pinnacle-CTX release 1.0
 ========================
 
-Release 1.0 is the commit tagged ``v1.0`` on main. It is **not signed off**: neither level reaches
+Release 1.0 is commit 0fa4f4c on main, tagged ``v1.0``. ``.ci/run`` passed on it. It is **not signed off**: neither level reaches
 SIGNOFF PASS, and what is open is listed below with its figure and cause. Every figure in these
 notes comes from ``make signoff`` run 36 unless it names another run; the run's history is in
 the README (Release 1.0) and in ``runs/runs.rst``.

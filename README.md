@@ -15,7 +15,7 @@ east sixth below it. The routed partition is in `doc/tile_column_routed.png`.
 
 ## Release 1.0: not signed off
 
-Release 1.0 is the commit tagged `v1.0` on main. **The design is not signed off**: neither level
+Release 1.0 is commit 0fa4f4c on main, tagged `v1.0`. **The design is not signed off**: neither level
 reaches SIGNOFF PASS. Its figures come from one `make signoff` run, run 36, described below, and
 every miss that remains stands in `signoff/pending` with its figure and cause.
 
