@@ -123,6 +123,14 @@ ECO_MAX_ENDPOINTS := 2000
 # capacitance at this multiple of the kit's figures, the median of extracted over estimated signal
 # wire capacitance on run 30's partition (runs/partition_route.rst).
 ECO_WIRE_CAP_SCALE := 1.15
+# The ECO's slew and capacitance repair works to these margins (%) below the limits. Without them,
+# run 32's ECO left 19 pins over the 320 ps slew limit at SS (worst 374.5 ps at sign-off), on nets
+# that the repair had changed and that its estimate read lighter than the extraction.
+ECO_SLEW_MARGIN := 20
+ECO_CAP_MARGIN := 10
+# The ECO's setup repair works to this margin (ps), and runs when the worst setup slack is below it.
+# Sign-off read -2.0 ps on run 36's top where the ECO's extraction read +2.3 ps and left it.
+ECO_SETUP_MARGIN := 10
 
 define backend_rules
 $$($(1)_DIR)/cts.hash: $$($(1)_RESULTS)/3_place.odb FORCE
@@ -145,11 +153,14 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 # The timing ECO times the routed database from its extraction and repairs what is left, and its
 # result is the routed database that the final stage takes.
 $$($(1)_DIR)/eco.hash: $$($(1)_RESULTS)/5_3_fillcell.odb FORCE
-	@$(STAMP) $$@ $$($(1)_DIR)/grt.hash flow/scripts/eco.tcl constraints/$(1).sdc -s $(ECO_MAX_ENDPOINTS) -s $(ECO_WIRE_CAP_SCALE)
+	@$(STAMP) $$@ $$($(1)_DIR)/grt.hash flow/scripts/eco.tcl constraints/$(1).sdc -s $(ECO_MAX_ENDPOINTS) -s $(ECO_WIRE_CAP_SCALE) \
+	  -s $(ECO_SLEW_MARGIN) -s $(ECO_CAP_MARGIN) -s $(ECO_SETUP_MARGIN)
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/eco.hash
 	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl ECO_SOURCE=5_3_fillcell ECO_RESULT=5_route \
-	  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) ECO_WIRE_CAP_SCALE=$(ECO_WIRE_CAP_SCALE) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
+	  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) ECO_WIRE_CAP_SCALE=$(ECO_WIRE_CAP_SCALE) \
+	  SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
 
 # The finish stage connects the supply pins of do-not-touch cells before its own connection, which
 # skips them (flow/scripts/final_connect.tcl).

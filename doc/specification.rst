@@ -463,3 +463,22 @@ routed partition (see the run record of the RTL freeze):
 
 No port latency or throughput changed. A later RTL change needs a reason from a report, a review
 or a failing test, and is recorded in the runs.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing record's section "Where the row-write seam path runs" (run 32's final database) gives
+the reason for two changes. The worst setup path ran from the row-write head in the south strip up
+to the write gathers' acceptance logic beside the stripe SRAMs and back down to the head's load
+select, about 170 um each way within one cycle (-43.1 ps at SS), and the second worst ended at a
+gather entry's clock-gate enable on the same way north (-34.8 ps):
+
+* The row-write head takes the tail when the tail holds a beat and the port's beat otherwise. Its
+  clock runs only while it is empty or its beat leaves, and a held tail always stands behind a
+  held head, so this is the same choice as before, and the leave decision no longer reaches the
+  load select of the head's fields.
+* A gather entry's clock gate opens while the write port is valid or a fill lands, in place of
+  the entry's own select. The entry's next value is its present one in a clocked cycle in which it
+  is neither written nor filled.
+
+No port latency or throughput changed (bench).

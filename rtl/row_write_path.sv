@@ -148,8 +148,12 @@ module row_write_path (
     .gated_clk   (tail_clk)
   );
 
+  // The head clock runs only while the head is empty or leaves, and a valid tail always stands
+  // behind a valid head, so the tail's own flag picks the head's source in every cycle that loads
+  // it. The leave decision, which waits for the write gathers' acceptance, then reaches only the
+  // head's gate and flags, and not the load select of the beat's fields.
   always_ff @(posedge head_clk) begin
-    head <= head_from_tail ? tail : in_beat;
+    head <= tail_valid ? tail : in_beat;
   end
 
   always_ff @(posedge tail_clk) begin

@@ -333,9 +333,12 @@ module write_gather #(
     logic [119:0] data_next;
     logic [11:0]  mask_next;
 
+    // The gate opens on the port's valid, not on the entry's own select: the select waits for
+    // the beat's word split and the allocation, and the entry's registers hold their contents
+    // in a cycle in which they are clocked without being written or filled.
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (written[i] || fill_due[i]),
+      .enable      (write_valid || fill_due[i]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );

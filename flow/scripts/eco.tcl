@@ -46,8 +46,13 @@ report_worst_slack -min
 
 set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $misses endpoints miss setup or hold, $electrical pins miss slew or capacitance"
-set repair_timing [expr {$misses > 0 && $misses <= $::env(ECO_MAX_ENDPOINTS)}]
+# Setup within SETUP_SLACK_MARGIN (ps) of met counts as a miss here, since sign-off's extraction
+# can read a few ps worse than this one.
+set setup_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
+set near [expr {$setup_ps < $::env(SETUP_SLACK_MARGIN)}]
+puts [format "eco: %d endpoints miss setup or hold, %d pins miss slew or capacitance, worst setup %.1f ps" \
+  $misses $electrical $setup_ps]
+set repair_timing [expr {($misses > 0 || $near) && $misses <= $::env(ECO_MAX_ENDPOINTS)}]
 
 # ROUTER VIOLATIONS LEFT
 # The detailed route can end with a few violations that its last iterations do not move (run 32:
