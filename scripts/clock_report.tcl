@@ -23,7 +23,7 @@ read_libraries $libraries $::env(OBJECTS_DIR)/liberty
 read_db $::env(CLOCK_ODB)
 
 if {$spef ne ""} {
-  read_parasitics $spef
+  read_parasitics $spef db
   set parasitics "from [file tail $spef]"
 } else {
   source $::env(SET_RC_TCL)

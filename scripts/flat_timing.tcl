@@ -42,9 +42,9 @@ if {[llength $copies] != 4} {
 }
 
 # PARASITICS
-read_parasitics $top_run/parasitics/$spef_name.spef
+read_parasitics $top_run/parasitics/$spef_name.spef verilog
 foreach copy $copies {
-  read_parasitics $partition_run/parasitics/$spef_name.spef -path [get_full_name $copy]
+  read_parasitics $partition_run/parasitics/$spef_name.spef verilog -path [get_full_name $copy]
 }
 report_parasitic_annotation
 
@@ -66,7 +66,14 @@ sta::set_recovery_removal_checks_enabled 1
 puts "flat_timing: $top $mode $corner, clocks [expr {$ideal ? "ideal" : "propagated"}]"
 
 # SLACK
+# A driver with loads and without its parasitics fails the run, since its paths would be timed
+# without wire.
 set failures 0
+set unannotated [unannotated_drivers]
+if {$unannotated} {
+  puts "FAIL flat $mode $corner parasitics: $unannotated drivers with loads lack parasitics"
+  incr failures
+}
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]
