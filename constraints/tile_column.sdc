@@ -77,20 +77,12 @@ set_timing_derate -late 1.10 -cell_check $sram_cells
 source /opt/signoff/sdc.tcl
 set ::port_clock [at_mean_arrival core_clk]
 
-# The flow holds every input's short paths this much (ps) above the budget's minimum of 0. The top
-# reads a partition pin's hold from the mean clock of its own registers, which in the routed top
-# (run 36) stood about 55 ps ahead of the partition's registers at FF less the port buffer's delay,
-# with no common-path credit from the reference register to the pin: the pins that the partition
-# held by 11 to 36 ps at FF (ctx_rsp_ready, lr_rsp_ready, cdef_rsp_ready, rw_data) read 23 to 39 ps
-# less at the top. Sign-off's modes keep the minimum of 0.
-set ::input_hold_margin [expr {$sdc_mode eq "flow" ? 35 : 0}]
-
 proc budget {direction func_ps shift_ps patterns} {
   set ports [ports_of $direction $patterns]
   set delay [expr {$::shift_mode ? $shift_ps : $func_ps}]
   if {$direction eq "input"} {
     set_input_delay {*}$::port_clock -max $delay $ports
-    set_input_delay {*}$::port_clock -min [expr {-$::input_hold_margin}] $ports
+    set_input_delay {*}$::port_clock -min 0 $ports
   } else {
     set_output_delay {*}$::port_clock -max $delay $ports
     set_output_delay {*}$::port_clock -min 0 $ports

@@ -235,6 +235,77 @@ if {!$timing_model} {
   exit
 }
 
+# CHECK ARCS WITH THE PARTITION'S OWN VARIATION
+# write_timing_model leaves the constraints' derates out and writes nominal delays. That suits the
+# clock-to-output arcs, which the level above derates as cell delays, but not the setup and hold
+# arcs of the inputs, which it takes as they stand: a setup arc needs the late data and the early
+# capture clock inside the partition, a hold arc the early data and the late clock. On run 36's
+# partition the view gave ctx_rsp_ready a setup of 71.1 ps (falling) at SS, the nominal figure,
+# where its own timing with the derates needs 110 ps, and the flat timing read the top's paths into
+# that pin about 40 ps worse than the top's sign-off. Each input's arcs are therefore timed again
+# in this session, with the derates, the input at the clock's edge and no uncertainty (the level
+# above adds its own), and replace the model's values: setup is the period less the worst setup
+# slack at the port, hold the negative of its worst hold slack, for a rising and a falling input.
+proc data_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  return [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+}
+
+proc check_arcs {} {
+  set arcs {}
+  set period [get_property [lindex [all_clocks] 0] period]
+  foreach port [data_inputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach {check side} {setup max hold min} {
+        set slack [get_property $port slack_${side}_$edge]
+        if {$slack ne "" && abs($slack) < 1e20} {
+          dict set arcs $name $check $edge [expr {$check eq "setup" ? $period - $slack : -$slack}]
+        }
+      }
+    }
+  }
+  return $arcs
+}
+
+# Replaces the values of the setup and hold groups of each input in a model file with the arcs
+# that check_arcs found, and returns how many values moved and the largest move (ps).
+proc replace_check_arcs {file arcs} {
+  set out {}
+  set pin {}
+  set check {}
+  set moved 0
+  set largest 0.0
+  foreach line [read_model $file] {
+    if {[regexp {^    pin\("?([^")]+)"?\)} $line -> pin]} {
+      set check {}
+    } elseif {$line eq "      timing() \{"} {
+      set check {}
+    } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+    } elseif {$check ne {} && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
+      set edge_now $edge
+    } elseif {$check ne {} && [regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> indent old]} {
+      if {![dict exists $arcs $pin $check $edge_now]} {
+        error "write_views: no $check arc timed for a $edge_now input at $pin"
+      }
+      set new [dict get $arcs $pin $check $edge_now]
+      set line [format {%svalues("%.5f");} $indent $new]
+      set largest [expr {max($largest, abs($new - $old))}]
+      incr moved
+    }
+    lappend out $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+  return [list $moved $largest]
+}
+
 # TIMING MODEL
 # The level above balances its tree against the latency inside the view.
 set_clock_latency -source 0 [all_clocks]
@@ -242,6 +313,20 @@ set view $view_dir/${design}_$view_corner.lib
 write_timing_model -scene $view_corner $view.both
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 write_timing_model -scene $view_corner $view.func
+# The inputs at the clock's edge, as the model takes them, for the check arcs of each model. The
+# model times every input over one cycle, and so do these arcs: the flow's multicycle paths from
+# scan_en, test_mode and core_rst_n are taken off.
+set_clock_uncertainty 0 [all_clocks]
+set_input_delay 0 -clock [lindex [all_clocks] 0] [data_inputs]
+unset_path_exceptions -from [data_inputs]
+set func_arcs [check_arcs]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set both_arcs [check_arcs]
+foreach model {both func} {
+  lassign [replace_check_arcs $view.$model [set ${model}_arcs]] moved largest
+  puts [format "write_views: %d setup and hold values of the %s model timed with the derates, the\
+    largest move %.1f ps" $moved $model $largest]
+}
 merge_models $view.both $view.func $view
 file delete $view.both $view.func
 if {$view_corner ne "slow"} {
