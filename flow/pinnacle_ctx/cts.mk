@@ -20,6 +20,11 @@ export CLOCK_LEAF_SPAN = 20
 # earliest registers.
 export CLOCK_TOP_OFFSET = 0
 export CLOCK_SRAM_LEAD = 20
+# The registers' chains take stages that drive this much wire (um) beside compact ones, so that
+# they meet the partitions at the fast corner as well (flow/pinnacle_ctx/post_cts.tcl). On run 36's
+# placed top a 60 um stage took 0.66 of its slow delay at the fast corner, short of what one root
+# needed, and a 100 um stage 0.70.
+export CLOCK_WIRE_STAGE_SPAN = 100
 
 # TIMING REPAIR AFTER THE TREE
 export SKIP_CTS_REPAIR_TIMING = 1

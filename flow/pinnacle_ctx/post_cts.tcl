@@ -129,6 +129,59 @@ proc stages_for {delay stage_delay} {
   return [expr {max(0, int(floor($delay / $stage_delay + 0.5)))}]
 }
 
+# Puts stages buffers in front of an input pin that each drive span (database units) of wire: they
+# stand alternately span / 2 west and east of the pin's instance.
+proc delay_pin_wire {block master input output pin stages span} {
+  lassign [[$pin getInst] getLocation] x y
+  # Both ends stay inside the core.
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin] + $span, min([$core xMax] - $span, $x))}]
+  set feed [$pin getNet]
+  $pin disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set side [expr {$stage % 2 ? 0.5 : -0.5}]
+    set feed [clock_buffer $block $master $input $output $feed [expr {$x + $side * $span}] $y wire]
+  }
+  $pin connect $feed
+}
+
+# Takes the delay and wire stages out from in front of an input pin, and returns how many of each
+# there were.
+proc clear_chain {pin output} {
+  set compact 0
+  set wire 0
+  while {1} {
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set name [[$driver getInst] getName]
+    if {[string match clkbuf_delay_* $name]} {
+      incr compact
+    } elseif {[string match clkbuf_wire_* $name]} {
+      incr wire
+    } else {
+      break
+    }
+    if {[llength [$net getITerms]] != 2} {
+      error "post_cts: the chain net [$net getName] has other loads"
+    }
+    set inst [$driver getInst]
+    set feed ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set feed [$iterm getNet]
+      }
+    }
+    $pin disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $pin connect $feed
+  }
+  return [list $compact $wire]
+}
+
 # LEAF GROUPS
 # In the band's narrow strip the builder's leaves reached their registers over wires up to 100 um
 # long, and a few registers hung on higher nets, which put 58 clock pins over 60 ps of slew at the
@@ -363,6 +416,127 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 set earliest_register [expr {$partition_arrival + $partition_delay + [lindex $tree_paths 0]}]
+
+# BALANCE AT THE FAST CORNER
+# The chains above meet the partitions at the slow corner only. A BUFx12f beside the next one
+# takes about 0.6 of its slow delay at the fast corner, and the partitions' trees, where wire
+# counts for more, about 0.66, so the top's registers came early at the fast corner: on run 36's
+# routed top, with late arrivals at sign-off, 9 ps before the partitions' middle at SS and 29 ps at
+# FF, which was the hold miss on the partitions' inputs. A stage that drives CLOCK_WIRE_STAGE_SPAN
+# um of wire scales closer to one, since a wire's delay is the same at every corner. Each root's
+# chain is rebuilt from both kinds of stage, so that the mean of its registers meets the
+# partitions' middle at both corners. Each kind's delay at each corner is measured on a trial of
+# four stages in front of every root.
+set fast [lindex $::env(CORNERS) end]
+set fast_paths [view_tree_paths tile_column core_clk $fast]
+set fast_middle [expr {([lindex $fast_paths 0] + [lindex $fast_paths 1]) / 2.0}]
+set span [expr {round($::env(CLOCK_WIRE_STAGE_SPAN) * $dbu)}]
+
+proc balance_targets {partition_taps corner middle offset} {
+  set arrivals [lmap tap $partition_taps {late_arrival [lindex $tap 0] $corner}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] + $middle + $offset}]
+}
+
+proc chain_means {root_taps corners} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means {}
+  foreach tap $root_taps {
+    lappend means [lmap c $corners {mean_late_arrival [lindex $tap 1] $c}]
+  }
+  return $means
+}
+
+set corners [list $corner $fast]
+set trial 4
+# Delay (ps) that trial stages of one kind added at each corner, on average over the roots.
+proc stage_delays {before after trial} {
+  set sums {0.0 0.0}
+  foreach b $before a $after {
+    foreach i {0 1} {
+      lset sums $i [expr {[lindex $sums $i] + ([lindex $a $i] - [lindex $b $i]) / double($trial)}]
+    }
+  }
+  return [lmap sum $sums {expr {$sum / [llength $before]}}]
+}
+set before [chain_means $root_taps $corners]
+foreach tap $root_taps {
+  delay_pin_wire $block $clock_master $clock_in $clock_out [lindex $tap 0] $trial $span
+}
+set middle_step [chain_means $root_taps $corners]
+foreach tap $root_taps {
+  delay_pin $block $clock_master $clock_in $clock_out [lindex $tap 0] $trial
+}
+set after [chain_means $root_taps $corners]
+lassign [stage_delays $before $middle_step $trial] wire_slow wire_fast
+lassign [stage_delays $middle_step $after $trial] compact_slow compact_fast
+set wanted_pair [list [balance_targets $partition_taps $corner $partition_middle $::env(CLOCK_TOP_OFFSET)] \
+  [balance_targets $partition_taps $fast $fast_middle $::env(CLOCK_TOP_OFFSET)]]
+puts [format "clock_balance: a wire stage %.1f ps slow, %.1f ps fast; a compact stage %.1f ps slow, %.1f ps fast" \
+  $wire_slow $wire_fast $compact_slow $compact_fast]
+set determinant [expr {$compact_slow * $wire_fast - $compact_fast * $wire_slow}]
+if {$determinant <= 0.05 * $compact_slow * $wire_slow} {
+  error "post_cts: wire stages scale like compact ones ($wire_slow, $wire_fast ps against $compact_slow, $compact_fast ps)"
+}
+foreach tap $root_taps mean $after {
+  lassign $tap input registers
+  lassign [clear_chain $input $clock_out] compact wire
+  set error_slow [expr {[lindex $wanted_pair 0] - [lindex $mean 0]}]
+  set error_fast [expr {[lindex $wanted_pair 1] - [lindex $mean 1]}]
+  set more_compact [expr {($error_slow * $wire_fast - $error_fast * $wire_slow) / $determinant}]
+  set more_wire [expr {($compact_slow * $error_fast - $compact_fast * $error_slow) / $determinant}]
+  set compact [expr {$compact + $more_compact}]
+  set wire [expr {$wire + $more_wire}]
+  # Where the two corners ask for more than the wire stages' ratio, or less than the compact
+  # stages', one kind alone comes closest to both in the least-squares sense.
+  if {$compact < 0 || $wire < 0} {
+    set kind [expr {$compact < 0 ? "wire" : "compact"}]
+    set slow_step [set ${kind}_slow]
+    set fast_step [set ${kind}_fast]
+    set need_slow [expr {$error_slow + $compact_slow * ($compact - $more_compact) + $wire_slow * ($wire - $more_wire)}]
+    set need_fast [expr {$error_fast + $compact_fast * ($compact - $more_compact) + $wire_fast * ($wire - $more_wire)}]
+    set count [expr {($need_slow * $slow_step + $need_fast * $fast_step) / ($slow_step ** 2 + $fast_step ** 2)}]
+    set compact [expr {$kind eq "compact" ? $count : 0}]
+    set wire [expr {$kind eq "wire" ? $count : 0}]
+    puts "clock_balance: only $kind stages for [llength $registers] registers"
+  }
+  set compact [expr {max(0, round($compact))}]
+  set wire [expr {max(0, round($wire))}]
+  delay_pin_wire $block $clock_master $clock_in $clock_out $input $wire $span
+  delay_pin $block $clock_master $clock_in $clock_out $input $compact
+  puts [format "clock_balance: %d registers from %.1f, %.1f ps against %.1f, %.1f at the two corners,\
+    on %d compact and %d wire stages" [llength $registers] {*}$mean {*}$wanted_pair $compact $wire]
+}
+# A last round trims each chain by a few stages of either kind, with the measured step of each,
+# to the nearest fit at both corners: a rebuilt chain lands up to about 25 ps from its estimate.
+set rebuilt [chain_means $root_taps $corners]
+foreach tap $root_taps mean $rebuilt {
+  lassign $tap input registers
+  lassign [clear_chain $input $clock_out] compact wire
+  set error_slow [expr {[lindex $wanted_pair 0] - [lindex $mean 0]}]
+  set error_fast [expr {[lindex $wanted_pair 1] - [lindex $mean 1]}]
+  set best {}
+  for {set more_compact -3} {$more_compact <= 3} {incr more_compact} {
+    for {set more_wire -2} {$more_wire <= 2} {incr more_wire} {
+      if {$compact + $more_compact < 0 || $wire + $more_wire < 0} {
+        continue
+      }
+      set miss [expr {max(abs($error_slow - $more_compact * $compact_slow - $more_wire * $wire_slow),
+                          abs($error_fast - $more_compact * $compact_fast - $more_wire * $wire_fast))}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $more_compact $more_wire]
+      }
+    }
+  }
+  lassign $best miss more_compact more_wire
+  delay_pin_wire $block $clock_master $clock_in $clock_out $input [expr {$wire + $more_wire}] $span
+  delay_pin $block $clock_master $clock_in $clock_out $input [expr {$compact + $more_compact}]
+}
+set final [chain_means $root_taps $corners]
+foreach tap $root_taps mean $final {
+  puts [format "clock_balance: %d registers at %.1f, %.1f ps against %.1f, %.1f" [llength [lindex $tap 1]] \
+    {*}$mean {*}$wanted_pair]
+}
 
 # SEAM SRAMS
 # Each seam SRAM is clocked CLOCK_SRAM_LEAD ps ahead of the partitions' earliest registers, because

@@ -315,10 +315,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 write_timing_model -scene $view_corner $view.func
 # The inputs at the clock's edge, as the model takes them, for the check arcs of each model. The
 # model times every input over one cycle, and so do these arcs: the flow's multicycle paths from
-# scan_en, test_mode and core_rst_n are taken off.
+# scan_en, test_mode and core_rst_n are taken off. Paths that run on to an output are the model's
+# combinational arcs and not checks (test_mode to cdef_req_ready read 566 ps of setup at FF).
 set_clock_uncertainty 0 [all_clocks]
 set_input_delay 0 -clock [lindex [all_clocks] 0] [data_inputs]
 unset_path_exceptions -from [data_inputs]
+set_false_path -to [all_outputs]
 set func_arcs [check_arcs]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set both_arcs [check_arcs]
