@@ -176,7 +176,7 @@ Every flip-flop is a scan flip-flop (ASAP7 ``SDFHx1``). Each partition has eight
 1,100 flops and the top two, one for each clock domain, so no chain changes clock and no lockup
 latch is needed. No chain ends on a synchronizer's first stage. Clock gates (``ICGx1`` behind
 ``clock_gate``) enable the left-context fields, the gather entries, the request data registers and
-the response buffer's stored entries, and ``scan_en`` opens every gate.
+the response buffer's stored entries and output registers, and ``scan_en`` opens every gate.
 
 Floorplan
 ---------
@@ -482,3 +482,17 @@ gather entry's clock-gate enable on the same way north (-34.8 ps):
   is neither written nor filled.
 
 No port latency or throughput changed (bench).
+
+A third change answers the response ready of each read and context port. On run 32's final
+database the ready from the pin selected the load of every bit of the output register (256 at the
+context port) and the credit count, so its buffer tree spread over the register and the count:
+``cdef_rsp_ready`` into the credit count read -27.5 ps and ``ctx_rsp_ready`` into the output
+register -14.9 ps at SS. At the top the same pins had the narrowest window of all inputs: on run
+42 (the top rebuilt in a scratch folder with views that carry the partition's own variation) they
+missed setup at SS by up to 32 ps and hold at FF by up to 10 ps.
+
+* The two oldest responses wait in two output registers, and a two-way select drives the pins from
+  the one that the select register names. A pop turns the select to the other register; the popped
+  register loads again in a later cycle, with an enable made from registered state and the push.
+  The ready now reaches the select, the two full flags and the credit count only. The storage
+  behind the registers is one entry shorter, so each buffer keeps its depth of five or six.
