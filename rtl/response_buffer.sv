@@ -89,7 +89,8 @@ module response_buffer #(
 
   // OUTPUT REGISTERS
   for (genvar k = 0; k < 2; k++) begin : g_out
-    logic out_clk;
+    logic             out_clk;
+    logic [WIDTH-1:0] data;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -99,8 +100,10 @@ module response_buffer #(
     );
 
     always_ff @(posedge out_clk) begin
-      out_reg[k] <= load_data;
+      data <= load_data;
     end
+
+    assign out_reg[k] = data;
   end
 
   // FLAGS, POINTERS AND COUNTS

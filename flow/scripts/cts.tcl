@@ -429,3 +429,60 @@ if {[info exists ::env(CLOCK_GATE_LEAF_SINKS)]} {
     -macro_clustering_max_diameter $::env(CLOCK_GATE_LEAF_SPAN) \
     -distance_between_buffers $::env(CLOCK_GATE_REPEAT_SPAN)]
 }
+
+# RAIL ENDS
+# A row that ends beside an SRAM keeps up to 1.8 um of rail past its last strap stack, and a tree
+# buffer placed there drew 80 uA along that stub (run 36: 0.55% VSS drop at sign-off, against
+# 0.4%). The hook after the tree moves the tree's buffers out of such stubs before they are
+# legalized. A stub begins CLOCK_RAIL_END_MARGIN um past the last stack of either supply, and this
+# returns each as {x0 y0 x1 y1 side} in database units, side being the row's end (west or east).
+proc rail_end_stubs {block margin_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $dbu)}]
+  set straps {VDD {} VSS {}}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        dict lappend straps $supply [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set stubs {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set firsts {}
+    set lasts {}
+    foreach supply {VDD VSS} {
+      set xs {}
+      foreach strap [dict get $straps $supply] {
+        lassign $strap x strap_y0 strap_y1
+        if {$x >= $x0 && $x <= $x1 && $strap_y0 <= $y0 && $strap_y1 >= $y1} {
+          lappend xs $x
+        }
+      }
+      if {[llength $xs]} {
+        lappend firsts [tcl::mathfunc::min {*}$xs]
+        lappend lasts [tcl::mathfunc::max {*}$xs]
+      }
+    }
+    if {[llength $lasts] < 2} {
+      continue
+    }
+    set west [expr {[tcl::mathfunc::max {*}$firsts] - $margin}]
+    set east [expr {[tcl::mathfunc::min {*}$lasts] + $margin}]
+    if {$west > $x0} {
+      lappend stubs [list $x0 $y0 $west $y1 west]
+    }
+    if {$east < $x1} {
+      lappend stubs [list $east $y0 $x1 $y1 east]
+    }
+  }
+  return $stubs
+}

@@ -497,6 +497,33 @@ if {[info exists target] && [llength $::macro_clock_pins]} {
 
 clock_route_close
 
+# RAIL ENDS
+# Each tree buffer that stands over a stub of rail past its row's last strap stack moves 0.5 um
+# inside the stub's inner edge (flow/scripts/cts.tcl), and is legalized with the others.
+set stubs [rail_end_stubs $block $::env(CLOCK_RAIL_END_MARGIN)]
+set rail_end_step [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach stub $stubs {
+    lassign $stub x0 y0 x1 y1 side
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [expr {[$box xMax] - [$box xMin]}]
+    $inst setLocation [expr {$side eq "east" ? $x0 - $width - $rail_end_step : $x1 + $rail_end_step}] $y
+    $inst setPlacementStatus PLACED
+    incr moved
+    break
+  }
+}
+puts "post_cts: [llength $stubs] rail stubs past the last strap stacks, $moved tree buffers moved off them"
+
 # The buffers placed above stand on other cells until they are legalized.
 detailed_placement
 

@@ -7,6 +7,8 @@ export CLOCK_WIRE_LAYER = M5
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # Each SRAM's own clock buffer stands this far (um) out from the clock pin's edge, past the halo.
 export MACRO_CLOCK_BUFFER_GAP = 3
+# The tree's buffers keep out of the rail past a row's last strap stack, beyond this margin (um).
+export CLOCK_RAIL_END_MARGIN = 0.3
 # Where the registers are balanced, each SRAM is clocked this far (ps) ahead of their mean arrival,
 # against the 55 ps of hold on its inputs.
 export MACRO_CLOCK_LEAD = 20
