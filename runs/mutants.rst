@@ -104,3 +104,42 @@ Not checked
 * The restoration half of the read-hold check failed only on the scratch copy above, because no
   mutant of the stripe gather's hold was drawn.
 * Gate-level simulation was not rerun with the new check. The mutant draw is the default seed only.
+
+The draws after the freeze
+--------------------------
+
+The draw follows the netlist, so each RTL change after the freeze drew new mutants. Both levels
+pass at both commits (``signoff run CONFIG --only lock,design,bench,mutants,coverage -j 4``):
+
+===================== ============================ ============================ =======================
+Level, commit         All                          Control                      Survivors
+===================== ============================ ============================ =======================
+tile_column dcd00f4   26 of 30                     18 of 20                     5, 11, 12, 24; 94, 104
+tile_column afc66b7   29 of 30 (2 proved equal)    19 of 20 (1 proved equal)    5; 104
+pinnacle_ctx dcd00f4  29 of 30                     18 of 20                     27; 92, 107
+pinnacle_ctx afc66b7  29 of 30                     20 of 20 (2 proved equal)    27
+===================== ============================ ============================ =======================
+
+At afc66b7 the survivors are the release's: 5 and 104 are the earlier 5 and 105, and 27 at the top
+is the earlier 26, with the reasons given above. The other survivors of the dcd00f4 draw change
+nothing that a port can show, by reading of the RTL unless stated:
+
+* 11 (``sample_position.sv:39``, bit 1 of ``quarter`` stuck at 0 in the comparison for
+  ``3'b100``). The case then also matches ``3'b110``, which never occurs, since ``quarter`` is
+  the remainder of a division by three (0 to 2) followed by one bit.
+* 12 (``sram_64x256.sv:11``, address bit 1 of the context bank inverted at the macro). The bank is
+  a single-port SRAM, so reads and writes move together and the words only change places.
+* 24 (``write_gather.sv:407``, bit 1 of an entry's start position stuck at 0 in the lookup). The
+  start position is a word index times twelve, so its two lowest bits are always 0.
+* 94 (``read_path.sv:151``, bit 1 of the CDEF head's kind stuck at 0). That bit is the west seam
+  kind, which the CDEF port's decode ties to 0.
+* 92 (``read_path.sv:163``, the restoration head's ordered flag never set while the head waits).
+  The flag is read only through ``head_in_order``, and a pixel head issues in the cycle in which
+  that is 1, so no pixel head waits with the flag set. A read that waits behind a closed seam side
+  waits in the tail, with the tail's flag. A model of the input stage with the mutant's flag beside
+  the real one, whose free inputs cover more than the design allows, kept both issues equal in
+  every cycle under a PDR proof and a bounded check to depth 40. Two deliberately wrong flags
+  failed it at steps 4 and 5. The model was a scratch file and is not in the repository.
+* 107 (``read_path.sv:357``, ``!s2_seam`` stuck at 1 in the stage-3 gate's enable). The gate then
+  also opens for seam reads. Stage 3's registers are written again by the next pixel read before
+  any of them is used, so only the clock's activity changes.

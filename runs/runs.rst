@@ -69,6 +69,9 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 36  pinnacle_ctx c8d12fc      final       +2.3      0.00       -17.2      -         9,312    1,176     70.29    0         0     top_route
 36  pinnacle_ctx 692e583      sign-off    +6.3      -          -13.5      -         9,312    1,176     70.29    0         0     top_route
 39  tile_column  ff2a766+ (4) global rt.  -19.6     -0.04      7.5        1,638     56,242   8,369     52.20    0         -     partition_route
+40  tile_column  fbfe9ef (4)  clock tree  -13.8     -0.10      -45.8      -         -        -         -        -         -     partition_route
+42  pinnacle_ctx 1d9cd3e+     clock tree  -53.7     -0.24      -25.8      94        -        -         -        -         -     top_route
+42  pinnacle_ctx 1d9cd3e+     global rt.  -50.9     -3.04      -9.9       -         8,873    1,130     70.30    0         -     top_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -142,3 +145,10 @@ that the stages' content stamps held: ``make signoff`` rebuilt only the top, fro
 on run 32's partition, and was stopped after the top's final report, measured and resumed at
 692e583 with the pending rows written from that measurement. Its detailed-route row is the ECO
 stage's reading of the extraction. Run 39 is run 37's control, without the new scan order.
+Run 40 is ``make signoff`` on a clean clone of fbfe9ef, stopped in its global route; its row is
+the tree hook's report after its repair, with the flow's 35 ps input hold margin that 37a1816
+withdrew. Run 41 (37a1816) was stopped in its tree stage. Run 42 took run 36's placed top in a
+scratch folder with the tree hook of 1d9cd3e (a span of 100 um) and run 36's partition views
+written again with the view script of that commit; its figures count the global route's hold at
+FF. Run 43, ``make signoff`` on a clean clone of dcd00f4, stopped in synthesis. Run 44 is ``make
+signoff`` on a clean clone of afc66b7.

@@ -365,3 +365,85 @@ own: ``tile_column`` reads SIGNOFF FAIL, 26 checks passed
 (the record among them), with ``ir``, ``slack`` and ``electrical`` failing, since the release bars
 admit no open item; ``pinnacle_ctx`` reads SIGNOFF FAIL, 28 checks passed, with ``slack`` and
 ``levels`` failing.
+
+Flat timing without the top's module nets (run 36's data)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat run reads both final netlists as Verilog. The top's SPEF declares ``|`` as its divider,
+since its names hold slashes, and the script read it with that divider as for a database. The
+Verilog reader keeps such a name escaped, so the nets inside the top's kept modules (the control
+stages and reset synchronisers) were not found, and the run went on::
+
+   Warning 1650: .../parasitics/SS.spef line 118560, net u_west_edge_reset/_3_ not found.
+   Found 776 unannotated drivers.
+   Found 265 partially unannotated drivers.
+
+The SPEF is now read with the timer's own divider, which matches the escaped names, and the check
+fails on any driver that has loads and no parasitics. On run 36's data read the old way it fails
+with 910 such drivers; read the new way, the 665 drivers left without parasitics drive nothing
+(unused SRAM outputs and ports, tie cells and the trees' dummy loads).
+
+================================ ======================== ========================
+Run 36's flat timing             without the module nets  with every net
+================================ ======================== ========================
+``func`` SS setup                -78.1 ps                 -77.7 ps (TNS -67.8 ns)
+``func`` SS hold                 met                      +24.3 ps
+``func`` FF hold                 -20.5 ps (top scan path) +2.3 ps
+================================ ======================== ========================
+
+The hold miss at FF came from the missing wires. The setup miss at SS stands: the worst path runs
+from ``col3_ctx_rsp_ready`` through the top's port buffer (``HB3xp67``, 66.5 ps) and the
+partition's input buffer (``HB2xp67``, 68.4 ps) to the context response's output register.
+
+Partition views and the partition's own variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` leaves the constraints' derates out. Written from run 36's partition,
+``ctx_rsp_ready`` had a setup of 71.1 ps (falling input) at SS in the view, where the partition's
+own timing with its derates needs 110.1 ps: 434.6 ps of late data from the pin to
+``u_ctx.u_response.out_data[187]``, 348.1 ps of early capture clock and a 23.6 ps setup time. The
+nominal figures give exactly the view's value. The clock-to-output arcs are fine as nominal delays,
+since the top derates them as cell delays, but the top takes the setup and hold arcs as they
+stand. So the top read the partition inputs about 40 ps better at SS than the flat timing did.
+
+Each view session now times every data input with the derates, at the clock's edge, over one
+cycle and without uncertainty, and replaces the model's setup and hold values with the period less
+the worst setup slack at the port and the negative of the worst hold slack. Paths that run on to an
+output are the model's combinational arcs and are left out (``test_mode`` on to ``cdef_req_ready``
+had given a setup of 566 ps). On run 36's partition, written again in a scratch folder:
+
+=========================== =============== ===============
+Functional model            SS              FF
+=========================== =============== ===============
+Setup arcs, change          +21.9 to +39.0  +13.8 to +24.9
+Hold arcs, change           +22.5 to +35.8  +14.4 to +21.4
+``ctx_rsp_ready`` setup     71.1 to 110.1   34.5 to 59.3
+``ctx_rsp_ready`` hold      255.5 to 282.0  187.9 to 204.2
+=========================== =============== ===============
+
+Balance at both corners (run 42, scratch)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With late arrivals at sign-off on run 36, the top's registers stood 9 ps before the partitions'
+middle at SS and 29 ps at FF: the compact chains scale by about 0.6 from SS to FF and the
+partitions' trees by 0.66. The tree hook now measures a trial of four compact stages and of four
+stages that each drive 100 um of wire in front of every root of the builder's tree, rebuilds each
+chain from both kinds to meet the partitions' middle at both corners, and trims it by a few
+stages. Run 42 took run 36's placed top in a scratch folder (four threads):
+
+=========================================== ================== ==========================================
+Top, run 36's placement                     Run 36             Run 42 (old views, then new views)
+=========================================== ================== ==========================================
+Stage delay, compact / wire, SS / FF        16.8 / - ps        16.8 / 10.3 and 49.9 / 35.1 ps
+Root means against the targets, SS / FF     -2.8, -5.4 / -     -7.1 / -5.5 and -4.7 / -4.8 ps
+After the tree: setup / hold (flow)         -32.9 / -5.0 ps    -53.7 / +1.5 ps, then -53.7 / -25.8 ps
+Hold buffers after the tree                 125                94, then 94
+Global route: setup SS / hold FF            -68.2 / -8.3 ps    -50.9 / -9.9 ps (new views)
+=========================================== ================== ==========================================
+
+The balance holds at both corners on the estimate. The worst setup after the tree is a partition
+output (``u_col3/seq_row_done``) into the sequencer's row count across the band, which the later
+repairs mend. With the views that carry the partition's variation, the global route's hold misses
+at FF are only on the ``*_rsp_ready`` inputs (-9.9 ps on ``u_col0/ctx_rsp_ready``), which also
+miss setup at SS by up to 32.5 ps (``u_col0/cdef_rsp_ready``). The response-buffer change of
+dcd00f4 answers those pins in the partition; run 42 used run 36's partition.

@@ -43,6 +43,23 @@ other stage and verdict up to date. No database of record comes from a scratch f
 hand-run step. `make signoff` has not run from a clean checkout in one go; the partition alone
 takes about five hours of it.
 
+## Since release 1.0
+
+The commits after the release change the design and its flow for the misses above. None of them has
+been through sign-off yet: run 44, `make signoff` on a clean clone of afc66b7, had reached
+its placement when this README was written, so the figures below the release line are still
+run 36's.
+
+| Change | Commit | Miss it answers | Evidence so far |
+| --- | --- | --- | --- |
+| Row-write head takes its load select from the tail flag; gather entry gates open on the port valid (RTL) | fbfe9ef | partition setup on the row-write seam path (-43.1 ps) and at the gather gates (-34.8 ps) | bench, coverage, mutants pass; latencies unchanged |
+| Response buffers keep two output registers behind a two-way select, so the response ready loads no data register (RTL) | dcd00f4, afc66b7 | partition ready paths (-27.5 ps, -14.9 ps); the top's narrow window on the `*_rsp_ready` pins | bench, coverage, mutants, four-state check and memory map test pass; latencies and throughput unchanged |
+| ECO stage repairs slew and capacitance to 20% and 10% margins, and setup to 10 ps | fbfe9ef | partition slew (19 pins); the top's -2.0 ps output setup | not yet run |
+| Partition views carry the partition's own on-chip variation in their setup and hold arcs | 37a1816, 1d9cd3e | the top read partition inputs about 40 ps better at SS than flat timing | run 36's views written again: arcs 22 to 39 ps larger at SS, 14 to 25 ps at FF |
+| Top tree balanced against the partitions at both corners, with delay stages that drive 100 um of wire | 1d9cd3e | the top's hold at FF into the partitions (registers 29 ps early at FF, 9 ps at SS) | run 42 (scratch, run 36's placement): both roots within 7.1 ps at SS and 5.5 ps at FF of the target |
+| Flat timing reads every net's parasitics and fails on drivers without them | 8c3a232 | the flat hold miss (-20.5 ps), which came from unannotated nets | run 36's data: flat hold met (+2.3 ps at FF), setup -77.7 ps at SS |
+| Partition tree buffers kept off the rail past a row's last strap stack | afc66b7 | the partition's VSS drop (0.55%) | analysis of run 36's drop in `runs/partition_route.rst` |
+
 ## Targets and measured results
 
 Figures are from run 36 at SS (0.63 V, 100 C) with the 5% derates unless a row says otherwise;
@@ -107,10 +124,13 @@ Each stands in `signoff/pending` with its figure and cause.
 - `tile_column` ir: VSS 0.55% against 0.4% at one clock buffer.
 - `pinnacle_ctx` slack: hold -13.5 ps at FF on 19 inputs that pass one buffer into a partition, and
   -2.0 ps of output setup at SS on three scan outputs.
-- Flat timing: setup -78.1 ps at SS in `func` and hold -20.5 ps at FF, judged against the mean clock of the whole flat design (run 36).
+- Flat timing: setup -77.7 ps at SS in `func`, judged against the mean clock of the whole flat design (run 36's data, read with every net's parasitics since 8c3a232; hold is met, and the -20.5 ps of the release came from nets read without parasitics).
 - The partition's scan chains change clock gate 291 times against the final floorplan check's
   bound of 280.
 - `make signoff` has not run end to end from a clean checkout in one go.
+- None of the changes since the release has been through sign-off (run 44 in progress).
+- At dcd00f4 the partition catches 26 of 30 mutants, exactly its bar; the survivors are listed with
+  their reasons in `runs/mutants.rst`.
 
 ## Known weaknesses
 
@@ -119,24 +139,29 @@ Each stands in `signoff/pending` with its figure and cause.
 - A row read right after its own column's row-write beats can take 7 to 20 cycles while the beats
   wait for gather entries. Three or four rows written in turn at unaligned positions took 313
   cycles for 40 beats. The interface allows both.
-- Three mutants survive (5, 105 and 26 in runs/mutants.rst), because they change only what the
-  documents leave free. The bench cannot see the gather entries, so the held read cycles are
-  checked in the stated cases only.
-- The row-write seam path (`u_rw.seam_addr` to `u_rw.seam_data`) goes from the head register in
-  the south strip to the write gathers' acceptance logic at the north end of the stripe stack and
-  back within one cycle, about 240 ps of wire at SS. Placement cannot shorten it; the fix is an
-  RTL change that decides the acceptance from registered state (runs/partition_route.rst).
-- The top's hold at FF on input ports that pass one buffer into a partition: the top's delay
-  chain scales from SS to FF unlike the partition's clock, and the same paths keep only 14 to
-  32 ps of setup at SS, so no hold buffer fits. The fix lies in the top's clock balance.
+- At the release three mutants survived (5, 105 and 26 in runs/mutants.rst), because they change
+  only what the documents leave free. The draw of dcd00f4 leaves nine survivors at the two levels,
+  two of them the same sites and the others changing nothing that a port can show (one of them
+  settled by a proof on a scratch model). The bench cannot see the gather entries, so the held read
+  cycles are checked in the stated cases only.
+- At the release the row-write seam path (`u_rw.seam_addr` to `u_rw.seam_data`) went from the head
+  register in the south strip to the write gathers' acceptance logic at the north end of the
+  stripe stack and back within one cycle, about 240 ps of wire at SS. Since fbfe9ef the acceptance
+  reaches only the head's gate and flags; the path from the head north to the gathers remains
+  (runs/partition_route.rst).
+- The top's hold at FF on input ports that pass one buffer into a partition: at the release the
+  top's delay chain scaled from SS to FF unlike the partition's clock. Since 1d9cd3e the chain
+  meets the partitions at both corners on the estimate (run 42), but with views that carry the
+  partition's variation the `*_rsp_ready` pins still missed hold at FF (-9.9 ps) and setup at SS
+  (-32.5 ps) on run 36's partition, which the response buffers of dcd00f4 address.
 - The ECO stage estimates the nets that it changes from a global route made in its session, 12 to
-  17% light in wire capacitance on the median, which it scales by 1.15, and it keeps no slew
-  margin; on run 32 it read -27.8 ps where the extraction after its route read -43.1 ps, and 19
-  pins stay over the slew limit. Its setup repair removes no buffer, since a buffer removal ended
+  17% light in wire capacitance on the median, which it scales by 1.15; on run 32 it read -27.8 ps
+  where the extraction after its route read -43.1 ps, and 19 pins stayed over the slew limit. It
+  keeps slew, capacitance and setup margins since fbfe9ef, not yet measured. Its setup repair removes no buffer, since a buffer removal ended
   in a segmentation fault of the repair (a68e39c). On run 32's top its incremental global route
   wrote its congestion report to a file with a garbled name in the checkout's root.
-- The partition's VSS drop (0.55%) peaks under one large clock buffer of the register branch; its
-  cause is not yet analysed.
+- The partition's VSS drop (0.55%) peaks at a tree buffer on the 0.9 um of rail past its row's last
+  strap stack beside an SRAM (runs/partition_route.rst).
 - The chains are stitched in clock-gate order at placement, and the tree's gate copies then split
   22 of those runs (291 changes of gate against the check's bound of 280). Re-ordering after the
   tree passed the bound but cost 16 ps of setup at global route (run 37 against its control, run
