@@ -118,9 +118,11 @@ to the registers, in the ``func`` mode (``shift`` reads the same):
 The partition's Liberty views carry its clock-tree path, and the top's tree is balanced against it
 at SS. ``make handoff`` writes Liberty views of the top as well, and these carry the top's own
 insertion delay. Because the port budgets count from the mean clock arrival at the block's
-registers, the SoC must balance its tree against the delays above. The balance holds at SS only:
-at FF the top's registers stand about 23 ps earlier against the partitions than at SS, which
-costs hold on the top's inputs that pass one buffer into a partition (known weaknesses).
+registers, the SoC must balance its tree against the delays above. In release 1.0 the balance
+holds at SS only: at FF the top's registers stand about 23 ps earlier against the partitions than
+at SS, which costs hold on the top's inputs that pass one buffer into a partition (known
+weaknesses). Since commit 1d9cd3e the top's register chains meet the partitions at both corners
+(not yet through sign-off).
 
 Port budgets
 ------------
@@ -370,6 +372,12 @@ Notes on the views:
   timing. The arcs of the two test pins themselves carry no condition.
 * The views carry the level's own clock-tree path with no source latency, and the level above
   balances its tree against the latency inside the view.
+* The timing model is written with nominal delays. Its clock-to-output arcs are meant to be
+  derated as cell delays by the level above (5% each way). Its input setup and hold arcs are timed
+  again in the view session with the level's own derates (late data against the early capture
+  clock for setup, and the reverse for hold) and replace the model's values, since the level above
+  takes them as they stand. Views written before commit 37a1816 read the partition's inputs 22 to
+  39 ps better at SS and 14 to 25 ps better at FF.
 * The kit has one set of extraction rules, so the three SPEF files of a level are the same
   extraction. The top's SPEF holds the top's own nets, and each partition's nets are in the
   partition's SPEF.
