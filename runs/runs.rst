@@ -72,6 +72,8 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 40  tile_column  fbfe9ef (4)  clock tree  -13.8     -0.10      -45.8      -         -        -         -        -         -     partition_route
 42  pinnacle_ctx 1d9cd3e+     clock tree  -53.7     -0.24      -25.8      94        -        -         -        -         -     top_route
 42  pinnacle_ctx 1d9cd3e+     global rt.  -50.9     -3.04      -9.9       -         8,873    1,130     70.30    0         -     top_route
+44  tile_column  afc66b7 (4)  clock tree  -0.4      -0.00      8.2        1,305     -        -         -        -         -     partition_route
+44  tile_column  afc66b7 (4)  global rt.  -39.3     -0.68      -1.4       -         56,232   -         52.40    0         -     partition_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it

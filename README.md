@@ -46,9 +46,11 @@ takes about five hours of it.
 ## Since release 1.0
 
 The commits after the release change the design and its flow for the misses above. None of them has
-been through sign-off yet: run 44, `make signoff` on a clean clone of afc66b7, had reached
-its placement when this README was written, so the figures below the release line are still
-run 36's.
+been through sign-off yet: run 44, `make signoff` on a clean clone of afc66b7, was in its
+partition's detailed route when this README was written, so the figures below the release line are
+still run 36's. At its global route the partition read -39.3 ps of setup at SS (left-context gate
+enables after `seq_frame_start`) and -1.4 ps of hold at FF, with no overflow
+(`runs/partition_route.rst`).
 
 | Change | Commit | Miss it answers | Evidence so far |
 | --- | --- | --- | --- |
