@@ -74,6 +74,7 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 42  pinnacle_ctx 1d9cd3e+     global rt.  -50.9     -3.04      -9.9       -         8,873    1,130     70.30    0         -     top_route
 44  tile_column  afc66b7 (4)  clock tree  -0.4      -0.00      8.2        1,305     -        -         -        -         -     partition_route
 44  tile_column  afc66b7 (4)  global rt.  -39.3     -0.68      -1.4       -         56,232   -         52.40    0         -     partition_route
+44  tile_column  afc66b7 (4)  det. route  -47.4     -3.09      -0.8       33        -        -         -        -         0     partition_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -153,4 +154,5 @@ withdrew. Run 41 (37a1816) was stopped in its tree stage. Run 42 took run 36's p
 scratch folder with the tree hook of 1d9cd3e (a span of 100 um) and run 36's partition views
 written again with the view script of that commit; its figures count the global route's hold at
 FF. Run 43, ``make signoff`` on a clean clone of dcd00f4, stopped in synthesis. Run 44 is ``make
-signoff`` on a clean clone of afc66b7.
+signoff`` on a clean clone of afc66b7; its detailed-route row is the ECO stage's reading of the
+extraction, with the hold buffers of the ECO's repair.
