@@ -50,8 +50,9 @@ been through sign-off yet: run 44, `make signoff` on a clean clone of afc66b7, w
 partition's ECO stage when this README was written, so the figures below the release line are
 still run 36's. Its partition read -39.3 ps of setup at SS at the global route, with no overflow,
 routed to 0 violations in 1 h 8 min, and read -47.4 ps on the extraction after the detailed route;
-the ECO's repair ended at -35.6 ps on its estimate. The worst endpoints are now the left-context
-store's gate enables after `seq_frame_start`, not the seam or response paths
+the ECO's repair ended at -35.6 ps on its estimate, and its detailed route was in its third attempt
+after two stops on pins without access points (DRT-1231). The worst endpoints are now the
+left-context store's gate enables after `seq_frame_start`, not the seam or response paths
 (`runs/partition_route.rst`).
 
 | Change | Commit | Miss it answers | Evidence so far |
