@@ -200,7 +200,29 @@ if {$repair_timing} {
       [expr {$tns_before * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
   }
 }
+# LEGALIZATION OF THE NEW AND RESIZED CELLS
+# Every cell that the repair left as it was (same footprint, place and orientation) is LOCKED
+# while the placer legalizes, so that only the cells that the repair added, resized or moved can
+# move, and it is PLACED again afterwards. In run 47's ECO, with every cell free, 1,708 cells
+# changed, 5,245 nets were routed again with their row neighbours' nets, and the router had 6,620
+# violations left after five iterations; how many of those cells the legalizer alone had moved was
+# not counted.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[dict get $cells_before $name] eq [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells held in place while the placer legalizes"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # NEIGHBOURS OF THE CHANGED CELLS
