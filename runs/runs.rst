@@ -82,6 +82,13 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 47  tile_column  60ceabf (4)  clock tree  -27.6     -0.22      9.7        208       -        -         -        -         -     partition_route
 47  tile_column  60ceabf (4)  global rt.  -33.5     -0.32      4.5        650       54,996   8,294     52.18    0         -     partition_route
 47  tile_column  60ceabf (4)  det. route  -79.3     -2.07      -38.7      -         -        -         -        -         0     partition_route
+49  tile_column  270d216 (4)  final       -63.3     -1.29      8.4        12        55,605   8,383     52.43    0         0     partition_route
+49  tile_column  270d216 (4)  sign-off    -61.3     -1.23      8.1        662       55,605   8,383     52.43    0         0     partition_route
+50  tile_column  270d216+ (4) placed      -77.3     -2.70      -14.4      -         53,134   8,119     51.26    -         -     partition_route
+50  tile_column  270d216+ (4) clock tree  -0.1      -0.00      9.0        1,469     -        -         -        -         -     partition_route
+50  tile_column  270d216+ (4) global rt.  -45.5     -2.65      -          -         -        -         -        -         -     partition_route
+51  tile_column  270d216+ (4) placed      -171.7    -3.12      -14.4      -         53,138   8,120     51.26    -         -     partition_route
+52  tile_column  270d216+ (4) placed      -75.4     -0.98      -14.6      -         52,253   7,985     50.88    -         -     partition_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -173,3 +180,11 @@ signoff`` in a clean checkout of 60ceabf with an empty build folder, and run 48 
 weight in global placement, stopped in the tree stage) placed every cell where run 47 did. Run
 47's detailed-route row is the ECO stage's reading of the extraction before its repair; the run was
 stopped in the ECO's third detailed route.
+Run 49 is ``make signoff`` at 270d216 in run 47's build folder, which the machine kept: the content
+stamps held up to the detailed route, so it began at the partition's ECO stage. Its final row is the
+flow's own report on the ECO's result (hold buffers: the ECO's 12), and its sign-off row is the
+sign-off command's (hold at FF; hold buffers of the tree, the global route and the ECO together).
+Runs 50 to 52 took the inputs of 270d216 with the CDEF pair moved north, in scratch worktrees on two
+or three threads (runs/partition_route.rst). Run 50's global-route row is its repair's reading when
+we stopped it after 1,513 iterations, and run 51 (the reset register moved after global placement)
+was stopped after its placement.
