@@ -89,6 +89,11 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 50  tile_column  270d216+ (4) global rt.  -45.5     -2.65      -          -         -        -         -        -         -     partition_route
 51  tile_column  270d216+ (4) placed      -171.7    -3.12      -14.4      -         53,138   8,120     51.26    -         -     partition_route
 52  tile_column  270d216+ (4) placed      -75.4     -0.98      -14.6      -         52,253   7,985     50.88    -         -     partition_route
+52  tile_column  270d216+ (4) clock tree  +0.5      0.00       -2.2       99        -        -         -        -         -     partition_route
+52  tile_column  270d216+ (4) global rt.  -         -          -          -         -        -         -        225       -     partition_route
+49  pinnacle_ctx 270d216      global rt.  -83.7     -10.63     -20.1      -         8,828    1,121     70.3     0         -     top_route
+49  pinnacle_ctx 270d216      final       -90.1     -3.38      -5.4       28        9,042    1,166     70.32    0         0     top_route
+49  pinnacle_ctx 270d216      sign-off    -90.1     -3.39      -5.4       -         9,042    1,166     70.32    0         0     top_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -186,5 +191,6 @@ flow's own report on the ECO's result (hold buffers: the ECO's 12), and its sign
 sign-off command's (hold at FF; hold buffers of the tree, the global route and the ECO together).
 Runs 50 to 52 took the inputs of 270d216 with the CDEF pair moved north, in scratch worktrees on two
 or three threads (runs/partition_route.rst). Run 50's global-route row is its repair's reading when
-we stopped it after 1,513 iterations, and run 51 (the reset register moved after global placement)
-was stopped after its placement.
+we stopped it after 1,513 iterations, run 51 (the reset register moved after global placement)
+was stopped after its placement, and run 52's global route ended with the overflow shown
+(GRT-0116) before its repair.

@@ -12,19 +12,19 @@ pinnacle_ctx,bench_lr_read_latency_cycles,5
 pinnacle_ctx,bench_lr_seam_read_latency_cycles,5
 pinnacle_ctx,bench_rw_to_read_cycles,6
 pinnacle_ctx,bench_seam_write_to_read_cycles,8
-pinnacle_ctx,cell_area_um2,1175.7
-pinnacle_ctx,core_area_um2,211613
-pinnacle_ctx,die_area_um2,213915
+pinnacle_ctx,cell_area_um2,1165.96
+pinnacle_ctx,core_area_um2,210753
+pinnacle_ctx,die_area_um2,213051
 pinnacle_ctx,excepted_endpoints,1194
 pinnacle_ctx,exceptions,12
-pinnacle_ctx,hold_slack_ns,-0.013511
+pinnacle_ctx,hold_slack_ns,-0.005449
 pinnacle_ctx,max_delays_ns,16
 pinnacle_ctx,period_ns,1
-pinnacle_ctx,power_mw,421.708
-pinnacle_ctx,setup_slack_ns,-0.002041
+pinnacle_ctx,power_mw,422.276
+pinnacle_ctx,setup_slack_ns,-0.090135
 pinnacle_ctx,synth_cells,3677
 pinnacle_ctx,timed_endpoints,13285
-pinnacle_ctx,wire_length_um,200492
+pinnacle_ctx,wire_length_um,182692
 tile_column,bench_apb_access_cycles,1
 tile_column,bench_apb_reset_first_access_cycles,3
 tile_column,bench_cdef_access_per_kcycle,1231
@@ -38,15 +38,15 @@ tile_column,bench_lr_read_latency_cycles,5
 tile_column,bench_lr_seam_read_latency_cycles,5
 tile_column,bench_rw_to_read_cycles,6
 tile_column,bench_seam_write_to_read_cycles,8
-tile_column,cell_area_um2,8403.58
-tile_column,core_area_um2,35448.5
-tile_column,die_area_um2,36282.7
+tile_column,cell_area_um2,8383.14
+tile_column,core_area_um2,35315.6
+tile_column,die_area_um2,36148.2
 tile_column,excepted_endpoints,0
 tile_column,exceptions,4
-tile_column,hold_slack_ns,0.009529
+tile_column,hold_slack_ns,0.008083
 tile_column,period_ns,1
-tile_column,power_mw,95.7919
-tile_column,setup_slack_ns,-0.043056
-tile_column,synth_cells,51891
-tile_column,timed_endpoints,43020
-tile_column,wire_length_um,712929
+tile_column,power_mw,95.8805
+tile_column,setup_slack_ns,-0.061289
+tile_column,synth_cells,50713
+tile_column,timed_endpoints,43056
+tile_column,wire_length_um,676213

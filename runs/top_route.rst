@@ -447,3 +447,60 @@ repairs mend. With the views that carry the partition's variation, the global ro
 at FF are only on the ``*_rsp_ready`` inputs (-9.9 ps on ``u_col0/ctx_rsp_ready``), which also
 miss setup at SS by up to 32.5 ps (``u_col0/cdef_rsp_ready``). The response-buffer change of
 dcd00f4 answers those pins in the partition; run 42 used run 36's partition.
+
+Run 49: the top on run 49's partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 49 (``make signoff`` at 270d216, resumed at the partition's ECO stage) rebuilt the top from its
+floorplan on the partition's new views, each corner written in a session of its own, with the tree
+hook of 1d9cd3e and the ECO stage of 270d216::
+
+   clock_balance: 0 registers short of hold from a partition, 0 moved up
+   eco: 745 endpoints miss setup or hold, 0 pins miss slew or capacitance, worst setup -90.0 ps
+   final |  0 | 1767 |  0 | ... |  -91.023 | ... |  361 | u_col3/lr_req_valid
+   [INFO RSZ-0032] Inserted 28 hold buffers.
+   eco: hold pass without the setup guard: setup -91.0 ps to -91.0 ps, TNS -4.01 ns to -4.01 ns
+
+=========================================== ================== ==================
+Top                                         Run 36             Run 49
+=========================================== ================== ==================
+After the tree: setup / hold (flow)         -32.9 / -5.0 ps    -58.3 / -2.4 ps
+Hold buffers after the tree                 125                94
+Global route: setup SS / hold FF            -68.2 / -8.3 ps    -83.7 / -20.1 ps
+Final report: setup SS / hold FF            +2.3 / -17.2 ps    -90.1 / -5.4 ps
+Sign-off: setup SS in ``func``              +6.3 ps            -90.1 ps (228 endpoints, -3.39 ns)
+Sign-off: hold FF, both modes               -13.5 ps (19)      -5.4 ps (10, -19.3 ps in all)
+Cells, utilization                          9,312, 70.29%      9,042, 70.32%
+Router violations after the ECO             0                  0 (7 iterations)
+=========================================== ================== ==================
+
+Of the 228 failing setup endpoints at SS, 215 are partition inputs seen through the views: the
+worst, ``col3_lr_req_valid`` into ``u_col3/lr_req_valid``, is the partition's own restoration credit
+and pixel count path (-61.3 ps at the partition's sign-off), which its view carries in the input's
+setup arc since 37a1816; then ``ctx_req_data`` (up to -43.8 ps, 156 endpoints over the four
+columns) and ``cdef_req_x``, ``rw_count`` and ``rw_row`` (to -20.6 ps). These close with the
+partition. The other 13 are the top's own: the write data and address of the seam SRAM pair
+``u_seam2`` from its flow registers (-34.2 ps at ``u_seam2.u_ram_e.u_macro/wd_in[3]`` from
+``u_seam2.g_flow[1].hold_valid``), not yet analysed. Setup meets at TT and FF. The hold misses of run 36 on the
+``*_rsp_ready`` inputs are gone: the partition's response buffers (dcd00f4, afc66b7) keep the ready
+off the data registers, and the tree put the top's registers within 8 ps at SS and 7 ps at FF of
+the partitions' middle on its estimate (862.8 and 567.9 ps against 870.6 and 574.6). What is left
+are ten partition outputs ``seam_w_wr_data`` into the top's seam write registers at FF
+(``u_col3/seam_w_wr_data[8]`` to ``u_seam2.g_flow[1].hold_data[8]``, -5.4 ps), which the ECO's
+repair read at +10.0 ps on its estimate after 28 hold buffers.
+
+The hand-off of the top failed in run 49: the view script times each input's setup and hold arcs
+again with every data input at the edge of the first clock, and at the top the APB inputs already
+carry an input delay with a reference pin on ``apb_pclk``, which OpenSTA can neither replace nor
+unset (``write_views.tcl, 321 apb_paddr[0] already has an input delay with a reference pin``). The
+partition has one clock and was not affected. The top's views of the release came from the script
+before 37a1816. ``make signoff`` stops at the failed phase, so its last phase (flat timing and the
+macro check) did not run in run 49.
+
+The top's ``ir`` stopped with an error in run 49: ``power.sources: ['M9', 14.583, 265.493] lies on
+no wire of VSS``. The bump map is generated from the top's grid (``make bump-sources``), and the
+top's die came out 799.5 x 266.5 um on run 49's partition against 801.1 x 267.0 um on run 32's, so
+the committed map no longer matched; the project's ``bump-sources`` check failed on the same
+difference in the same run. The map is now generated again from run 49's floorplan, and a
+separate ``signoff run --only ir`` on run 49's top with it (out of the flow, its own output folder)
+reads 0.99% on VDD (6.9 mV at ``u_col3``) and 0.96% on VSS (6.74 mV at ``u_col0``) against 1.6%.

@@ -45,46 +45,59 @@ takes about five hours of it.
 
 ## Since release 1.0
 
-The commits after the release change the design and its flow for the misses above. None of them has
-been through sign-off yet, so the figures below the release line are still run 36's. Two `make
-signoff` runs of later commits were lost with their machines in the partition's ECO stage (run 44
-at afc66b7 and run 45 at b6f0a9f). Run 47, `make signoff` in a clean checkout of 60ceabf, repeated
-run 45's partition exactly and was stopped in its partition's ECO stage, in the third attempt of
-its detailed route, before the views, the top and the sign-off runs (figures below, `runs/partition_route.rst`):
+The commits after the release change the design and its flow for the misses above. Run 49,
+`make signoff` at 270d216, is the first run since the release to take both levels through their
+sign-off runs. It resumed run 47's build folder (`make signoff` in a clean checkout of 60ceabf with
+an empty build folder, whose stages up to the partition's detailed route have the inputs of
+270d216 by their content stamps) at the partition's ECO stage, so it is not a run from a clean
+checkout in one go. Its results (`runs/partition_route.rst`, `runs/top_route.rst`):
 
-- After the tree -27.6 ps of setup at SS with 208 hold buffers, after the global route -33.5 ps
-  with no overflow, and 0 router violations after the detailed route.
-- On the extraction after the detailed route -79.3 ps of setup and -38.7 ps of hold. The ECO's
-  repair ended at -63.1 ps and -25.6 ps on its estimate.
-- The worst setup endpoints are the request stages of both read ports and the row-write head,
-  which the placer puts at the north edge beside the seam ports and the write gathers, 215 um from
-  their port pins. Holding one stage at its pins moved the misses to its neighbours (run 46).
-- The hold that the ECO left is `scan_in[0]` into its chain's first flop at SS (-25.6 ps), which
-  the repair's setup guard kept it from buffering. A second hold pass without the guard mended
-  every hold miss on run 47's routed database in a scratch session with setup unchanged, and is
-  now in the ECO stage (not yet run in the flow).
-- The ECO's router stopped on pins without access points twice (DRT-1231), and each retry routes
-  its 5,245 nets again. The third attempt still had 6,620 violations after five iterations when
-  the run was stopped.
+- `tile_column`: SIGNOFF FAIL, 24 checks passed; failed `clocks`, and `ir`, whose pending row
+  had no miss under it any more; open `slack` and `electrical`. Setup -61.3 ps at SS in `func` (60 of 20,856
+  endpoints, TNS -1.23 ns), met at TT and FF and in `shift`; hold met at every corner in both modes
+  (+8.1 ps at FF) with 662 hold buffers; static drop 0.32% VDD and 0.26% VSS (passes); 5 pins over
+  the slew limit (323.4 ps, the inputs of two of the tree's delay buffers); clock-pin slew at
+  typical 73.4 ps on 34 pins of one gate group against 60 ps (fails); routing, DRC and LVS pass.
+- `pinnacle_ctx`: SIGNOFF FAIL, 26 checks passed; failed `ir` (the committed bump map no longer
+  matched the die, 799.5 x 266.5 um, which the partition's new outline set; the map generated
+  again reads 0.99% VDD and 0.96% VSS in a separate `--only ir` run); open `slack` (setup -90.1 ps
+  at SS, 215 of 228 endpoints partition inputs; hold -5.4 ps at FF on ten seam outputs of a
+  partition) and `levels`; electrical, clocks, routing, DRC and LVS pass. The top's hand-off views
+  failed, so the last phase (flat timing, macro check) did not run. `make signoff` ended with 5
+  failed and 1 open items (both levels, `bump-sources`, flat timing and the macro check not run).
+- The partition's setup comes from its floorplan: the data ports are on the south edge, and the
+  read ports' request stages and the row-write head sit at the north edge beside the write
+  gathers, 215 um from their pins, since the CDEF pair fills the column above those ports. Scratch
+  runs 50 to 52 moved the pair north. With it beside the stripe banks' upper group, setup met
+  after the tree (-0.08 ps against run 47's -27.6 ps), but the global route took 17% more wire and
+  its repair stood at -45.5 ps when stopped; with the pair at the core's north edge (run 52)
+  setup met after the tree as well (+0.46 ps), but the global route ended with an overflow of 225
+  after 30 extra rounds, against congestion at the pair's lower edge, the only mouth of its channel. Neither is in the flow yet.
+- The ECO stage now holds every cell that its repair leaves alone in place while it legalizes the
+  repair's cells: on run 47's routed partition 627 cells changed in place of 1,708, 3,040 nets were
+  routed again in place of 5,245, and the router reached 0 violations after one retry on a pin
+  without access.
 
 | Change | Commit | Miss it answers | Evidence so far |
 | --- | --- | --- | --- |
-| Row-write head takes its load select from the tail flag; gather entry gates open on the port valid (RTL) | fbfe9ef | partition setup on the row-write seam path (-43.1 ps) and at the gather gates (-34.8 ps) | bench, coverage, mutants pass; latencies unchanged |
+| Row-write head takes its load select from the tail flag; gather entry gates open on the port valid (RTL) | fbfe9ef | partition setup on the row-write seam path (-43.1 ps) and at the gather gates (-34.8 ps) | bench, coverage, mutants pass; latencies unchanged; run 49: no row-write seam path among the partition's failing endpoints |
 | Response buffers keep two output registers behind a two-way select, so the response ready loads no data register (RTL) | dcd00f4, afc66b7 | partition ready paths (-27.5 ps, -14.9 ps); the top's narrow window on the `*_rsp_ready` pins | bench, coverage, mutants, four-state check and memory map test pass; latencies and throughput unchanged |
-| ECO stage repairs slew and capacitance to 20% and 10% margins, and setup to 10 ps | fbfe9ef | partition slew (19 pins); the top's -2.0 ps output setup | run 47: the repair found 188 slew misses on its estimate and inserted 326 buffers; no extraction after its route yet |
-| Partition views carry the partition's own on-chip variation in their setup and hold arcs | 37a1816, 1d9cd3e | the top read partition inputs about 40 ps better at SS than flat timing | run 36's views written again: arcs 22 to 39 ps larger at SS, 14 to 25 ps at FF |
-| Top tree balanced against the partitions at both corners, with delay stages that drive 100 um of wire | 1d9cd3e | the top's hold at FF into the partitions (registers 29 ps early at FF, 9 ps at SS) | run 42 (scratch, run 36's placement): both roots within 7.1 ps at SS and 5.5 ps at FF of the target |
+| ECO stage repairs slew and capacitance to 20% and 10% margins, and setup to 10 ps | fbfe9ef | partition slew (19 pins); the top's -2.0 ps output setup | run 49: 5 slew pins at sign-off in place of 19, all on clock nets that the repair leaves alone; top electrical passes |
+| Partition views carry the partition's own on-chip variation in their setup and hold arcs | 37a1816, 1d9cd3e | the top read partition inputs about 40 ps better at SS than flat timing | run 49: the top's worst setup endpoints are the partition inputs whose own paths miss (`lr_req_valid`); the script fails on the top's own views (APB inputs with reference-pin delays on a second clock) |
+| Top tree balanced against the partitions at both corners, with delay stages that drive 100 um of wire | 1d9cd3e | the top's hold at FF into the partitions (registers 29 ps early at FF, 9 ps at SS) | run 49: the top's registers within 8 ps at SS and 7 ps at FF of the partitions' middle; the `*_rsp_ready` hold misses are gone |
 | Flat timing reads every net's parasitics and fails on drivers without them | 8c3a232 | the flat hold miss (-20.5 ps), which came from unannotated nets | run 36's data: flat hold met (+2.3 ps at FF), setup -77.7 ps at SS |
-| Partition tree buffers kept off the rail past a row's last strap stack | afc66b7 | the partition's VSS drop (0.55%) | analysis of run 36's drop in `runs/partition_route.rst` |
+| Partition tree buffers kept off the rail past a row's last strap stack | afc66b7 | the partition's VSS drop (0.55%) | run 49: VSS 0.26%, VDD 0.32% (passes) |
 | Left-context store registers the frame start before its clear (RTL) | b6f0a9f | setup at the field gate enables after `seq_frame_start` (-39.3 ps, run 44) | run 45 and 47: gone from the failing endpoints, about 1,100 fewer hold buffers; bench case of a request in the pulse's cycle (7f3a695) |
-| ECO stage reroutes the signal nets of cells abutting the cells that its repair changes | b6f0a9f | the ECO router's stops on pins without access points (DRT-1231, run 44) | run 47: the router still stopped, on a scan-enable pin and then on a flop's data pin, and each retry routed every ECO net again |
-| ECO stage runs a second hold pass without the repair's setup guard while hold misses | 76caba3 | hold left by the ECO (-25.6 ps at SS, `scan_in[0]`, run 47) | scratch session on run 47's routed database: hold +10.0 ps, setup unchanged (-79.3 ps); not yet run in the flow |
+| ECO stage reroutes the signal nets of cells abutting the cells that its repair changes | b6f0a9f | the ECO router's stops on pins without access points (DRT-1231, run 44) | run 49: one stop on the same scan-enable pin, and the retry routed to 0 violations |
+| ECO stage runs a second hold pass without the repair's setup guard while hold misses | 76caba3 | hold left by the ECO (-25.6 ps at SS, `scan_in[0]`, run 47) | run 49: one buffer mended `scan_in[0]`; partition hold met at sign-off (+8.1 ps at FF), setup unchanged |
+| ECO stage holds the cells that its repair leaves alone while the placer legalizes the repair's cells | 270d216 | the ECO route's slow convergence (run 47: 6,620 violations after five iterations, stopped) | run 49: 627 cells changed, 3,040 nets routed again, 0 violations after 15 iterations |
 
 ## Targets and measured results
 
-Figures are from run 36 at SS (0.63 V, 100 C) with the 5% derates unless a row says otherwise;
-the partition's come from run 32's partition, which run 36 took unchanged. The SRAMs' timing
-views are typical only, so every timing figure is an estimate.
+Figures are from run 49 (`make signoff` at 270d216, resumed at the partition's ECO stage) at SS
+(0.63 V, 100 C) with the 5% derates unless a row says otherwise; the release's figures (run 36)
+are in `doc/release_notes.rst`. The SRAMs' timing views are typical only, so every timing figure
+is an estimate.
 
 | Target | Limit | Measured | Run, source |
 | --- | --- | --- | --- |
@@ -93,67 +106,73 @@ views are typical only, so every timing figure is an estimate.
 | Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload` |
 | Context / CDEF / restoration read latency (cycles) | <= 5 (plan 4 / 5 / 5) | 4 / 5 / 5 (seam words 5) | bench, every run |
 | Other port counts (cycles): write to read, seam write to a waiting read, APB access, first APB access after its reset, first core acceptance after a core reset | 6, 8, 1, 3, 45 to 50 (interface document, Port latency) | 6, 8, 1, 3, 45 to 49 | bench; runs/signoff.csv |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 29 / 19, pinnacle_ctx 29 / 20 (survivors 5, 105 and 26, runs/mutants.rst) | sign-off `mutants` |
-| Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | sign-off `coverage` |
-| Partition cells (synthesis) | plan 52,000 (size check to 78,000; statement estimate 26,000) | 51,891 | run 32, sign-off `size` |
-| Top cells, own logic | plan 4,000 (size check to 6,000; statement estimate 10,000) | 3,397 (buffers and ties aside) | run 36, sign-off `size` |
-| Partition die / core | 38,000 um2 at most | 36,283 um2 (156.4 x 231.9 um) | run 32 |
-| Top die | 223,000 um2 at most, 3:1 | 801.1 x 267.0 um, 213,915 um2 | run 36 |
-| Partition utilization (routed) | 53% +- 1 | 52.29% | run 32, `check-utilization` |
-| Partition setup WNS | >= 0 | `func`: -43.1 ps SS (open; 112 of 20,838 endpoints, TNS -0.85 ns), +61.3 ps TT, +106.9 ps FF; `shift`: met at every corner | run 32, sign-off `slack` |
-| Partition hold WNS | >= 0 | +24.3 ps SS, +15.5 ps TT, +9.5 ps FF, both modes | run 32, sign-off `slack` |
-| Top setup WNS | >= 0 | `func`: +6.3 ps SS (output setup -2.0 ps on three scan outputs, open), +125.9 ps TT, +181.9 ps FF; `shift`: met at every corner | run 36, sign-off `slack` |
-| Top hold WNS | >= 0 | +28.0 ps SS, +6.3 ps TT, -13.5 ps FF (open; 19 of 4,545 endpoints, -136 ps in all), both modes | run 36, sign-off `slack` |
-| Flat timing (top with its four partition copies) | >= 0 | setup -78.1 ps at SS in `func` (open; the top's own endpoints -13.1 ps), met in `shift`; hold -20.5 ps at FF in both modes (open) | run 36, `check-flat-timing` |
-| Slew / capacitance at SS | 320 ps / Liberty | partition: 19 pins over (open, worst 374.5 ps), capacitance met; top: 0 pins over (worst 289.0 ps) | sign-off `electrical` |
-| Static IR drop, partition | <= 0.4% each rail | 0.35% VDD, 0.55% VSS (open; both at one clock buffer) | run 32, sign-off `ir` |
-| Static IR drop, top | <= 1.6% each rail | 0.99% VDD, 0.97% VSS | run 36, sign-off `ir` |
-| Clock-pin slew at typical / port-register offset | 60 ps / 50 ps | partition 52.5 ps / 21.5 ps; top 49.7 ps / 27.4 ps | sign-off `clocks` |
-| Partition insertion delay and skew | - | 376-452 ps, 75.6 ps at SS; 237-301 ps, 63.3 ps at FF | run 32, `clock-report-tile_column` |
-| Hold buffers, partition | a few hundred (review's aim) | 1,638 after the global route (10,473 in run 22) and 33 more in the ECO | run 32 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 29 / 19, pinnacle_ctx 29 / 20 (survivor 27; runs/mutants.rst) | run 49, sign-off `mutants` |
+| Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | run 49, sign-off `coverage` |
+| Partition cells (synthesis) | plan 52,000 (size check to 78,000; statement estimate 26,000) | 50,713 | run 49, sign-off `size` |
+| Top cells, own logic | plan 4,000 (size check to 6,000; statement estimate 10,000) | 3,397 (3,677 with buffers and ties) | run 49, sign-off `size` |
+| Partition die / core | 38,000 um2 at most | 36,148 um2 (156.2 x 231.4 um) | run 49 |
+| Top die | 223,000 um2 at most, 3:1 | 799.5 x 266.5 um, 213,051 um2 | run 49 |
+| Partition utilization (routed) | 53% +- 1 | 52.43% | run 49, `check-utilization` |
+| Partition setup WNS | >= 0 | `func`: -61.3 ps SS (open; 60 of 20,856 endpoints, TNS -1.23 ns), +30.2 ps TT, +71.4 ps FF; `shift`: met at every corner | run 49, sign-off `slack` |
+| Partition hold WNS | >= 0 | +19.6 ps SS, +16.8 ps TT, +8.1 ps FF, both modes | run 49, sign-off `slack` |
+| Top setup WNS | >= 0 | `func`: -90.1 ps SS (open; 228 of 4,569 endpoints, 215 of them partition inputs), met at TT and FF; `shift`: met at every corner | run 49, sign-off `slack` |
+| Top hold WNS | >= 0 | met at SS and TT, -5.4 ps FF (open; 10 of 4,545 endpoints, -19.3 ps in all), both modes | run 49, sign-off `slack` |
+| Flat timing (top with its four partition copies) | >= 0 | not run in run 49; run 36's data: setup -77.7 ps at SS in `func` (open), met in `shift`; hold met | run 36, `check-flat-timing` |
+| Slew / capacitance at SS | 320 ps / Liberty | partition: 5 pins over (open, worst 323.4 ps, inputs of two tree delay buffers), capacitance met; top: 0 pins over | run 49, sign-off `electrical` |
+| Static IR drop, partition | <= 0.4% each rail | 0.32% VDD, 0.26% VSS | run 49, sign-off `ir` |
+| Static IR drop, top | <= 1.6% each rail | 0.99% VDD, 0.96% VSS (separate `--only ir` run with the regenerated bump map; in run 49 itself `ir` stopped on the old map) | run 49, sign-off `ir` |
+| Clock-pin slew at typical / port-register offset | 60 ps / 50 ps | partition 73.4 ps (fails, 34 pins of one gate group) / 42.8 to 48.4 ps; top passes | run 49, sign-off `clocks` |
+| Partition insertion delay and skew | - | mean arrival 424 ps at SS and 280 ps at FF, skew 91.8 ps | run 49, sign-off `clocks` figures |
+| Hold buffers, partition | a few hundred (review's aim) | 208 after the tree, 442 more at the global route and 12 in the ECO (10,473 in run 22) | run 49 |
 | Router violations, DRC, LVS | 0, pass, pass | partition 0, pass, pass; top 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| SLVT share | <= 35% | 12.40% partition, 5.75% top | `check-slvt-*` |
-| Power at typical on the workload | - | 95.79 mW a partition, 421.7 mW the block | sign-off `power` |
-| Scan chains | 8 a partition, 2 in the top | 8 x 1,225-1,226 flops; 34 chains through the top shifted on the final netlists | `scan-shift-*`, `check-floorplan-final-*` |
+| SLVT share | <= 35% | 10.74% partition, 12.00% top | `check-slvt-*` |
+| Power at typical on the workload | - | 95.88 mW a partition, 422.3 mW the block | sign-off `power` |
+| Scan chains | 8 a partition, 2 in the top | 8 a partition, shifted on the final netlist (`scan-shift-tile_column` passes); 34 chains through the top shifted on the final netlists (`scan-shift-pinnacle_ctx` passes) | `scan-shift-*`, `check-floorplan-final-*` |
 
 ## Closed
 
-- Hold buffers in the partition: 10,473 after the tree in run 22, 1,638 after the global route in
-  run 32 and 33 more in its ECO; hold is met at every corner and mode of the partition.
-- The partition's gated branches no longer cross an SRAM stack; clock-pin slew 52.5 ps at typical
-  and port registers within 21.5 ps of their mean (sign-off `clocks` passes at both levels).
-- Routing, DRC and LVS pass at both levels; the top's port strip routes clean with one strap pair
-  every 10.8 um (run 36).
-- Top setup is met at every corner in both modes except three scan outputs (-2.0 ps); the top's
-  clocks, electrical checks and macro views pass, and the top was laid out on the final
-  partition's LEF and Liberty.
-- Static drop at the top: 0.99% VDD and 0.97% VSS against 1.6%, with 160 VDD and 156 VSS bumps.
-- Views of both levels, one session a corner and a mode, with the shift arcs kept under `test_mode`;
-  the top's shift timing is judged with them (met except the hold at FF below).
-- `make signoff` builds both levels, resumes by content stamps, writes the hand-off with its
-  manifests and prints a verdict for each level and check; `runs/signoff.csv` holds its record.
+As of run 49 unless a line says otherwise.
+
+- Hold in the partition: met at every corner in both modes (+8.1 ps at FF) with 662 hold buffers
+  (10,473 after the tree in run 22); the ECO's second hold pass mended `scan_in[0]`.
+- Static drop in the partition: 0.32% VDD and 0.26% VSS against 0.4% (the VSS miss of the release,
+  0.55%, is gone since the tree's buffers keep off the rail ends).
+- The top's hold misses of the release on the `*_rsp_ready` inputs are gone.
+- The partition's gated branches do not cross an SRAM stack, and its port registers stand within
+  42.8 to 48.4 ps of their mean (bar 50 ps).
+- Routing, DRC and LVS pass at both levels in run 49; electrical and clocks pass at the top.
+- The ECO stage reaches a routed database: it holds the cells that its repair leaves alone, routes
+  3,040 nets again in place of 5,245, and its router reached 0 violations after one retry.
+- Views of the partition, one session a corner, with the shift arcs kept under `test_mode`.
+- `make signoff` builds both levels, resumes by content stamps, and prints a verdict for each level
+  and check; `runs/signoff.csv` holds its record.
 - The cell-count rows are gone; the plan's sizes stand in the limits.
 
 ## Open
 
-Each stands in `signoff/pending` with its figure and cause.
+Each miss stands in `signoff/pending` with its figure and cause.
 
-- `tile_column` slack: -43.1 ps at SS in `func` on the row-write seam path (three attempts: runs 30,
-  32 before and after its ECO).
-- `tile_column` electrical: 19 slew pins at SS (worst 374.5 ps), from an ECO without slew margin.
-- `tile_column` ir: VSS 0.55% against 0.4% at one clock buffer.
-- `pinnacle_ctx` slack: hold -13.5 ps at FF on 19 inputs that pass one buffer into a partition, and
-  -2.0 ps of output setup at SS on three scan outputs.
-- Flat timing: setup -77.7 ps at SS in `func`, judged against the mean clock of the whole flat design (run 36's data, read with every net's parasitics since 8c3a232; hold is met, and the -20.5 ps of the release came from nets read without parasitics).
-- The partition's scan chains change clock gate 291 times against the final floorplan check's
-  bound of 280.
+- `tile_column` slack: -61.3 ps at SS in `func`, from the floorplan (input paths from the south
+  ports to request stages at the north edge). Scratch runs 50 to 52 move the CDEF pair north;
+  neither is in the flow yet (`runs/partition_route.rst`).
+- `tile_column` clocks: clock-pin slew at typical 73.4 ps on 34 registers of one gate group
+  (new in run 49; the group's leaf wire as routed).
+- `tile_column` electrical: 5 slew pins at SS (323.4 ps), the inputs of two of the tree's delay
+  buffers on one branch net with 14 loads.
+- `pinnacle_ctx` slack: setup -90.1 ps at SS (partition inputs through their views, and 13 seam
+  SRAM inputs of the top's own), hold -5.4 ps at FF on ten partition seam outputs.
+- `pinnacle_ctx` levels: the partition is not signed off.
+- `pinnacle_ctx` ir and `bump-sources`: run 49's top read the bump map of the old die and its `ir`
+  stopped; the map generated again from run 49's floorplan is committed with this record and passes
+  a separate `--only ir` run (0.99% VDD, 0.96% VSS), not yet a full sign-off run.
+- The top's hand-off views fail in `make signoff` (the view script cannot re-time the APB inputs,
+  which carry reference-pin input delays on a second clock), and `make signoff` stops there, so
+  flat timing and the macro check did not run in run 49. Flat timing stands at run 36's data.
+- The partition's scan chains change clock gate 317 times against the final floorplan check's
+  bound of 296.
 - `make signoff` has not run end to end from a clean checkout in one go.
-- None of the changes since the release has been through sign-off. The latest partition (run 47)
-  reads -79.3 ps of setup and -38.7 ps of hold on its extraction after the detailed route, and its
-  ECO leaves -63.1 ps and -25.6 ps. The cause of the setup is the floorplan, with the data ports on
-  the south edge and the seam ports and gather ends on the north edge (`runs/partition_route.rst`).
-- At dcd00f4 the partition catches 26 of 30 mutants, exactly its bar; the survivors are listed with
-  their reasons in `runs/mutants.rst`.
+- Mutants: run 49's draw caught 29 of 30 at the partition, and a draw at dcd00f4 caught 26 of 30,
+  exactly the bar; the survivors are listed with their reasons in `runs/mutants.rst`.
 
 ## Known weaknesses
 
@@ -170,8 +189,8 @@ Each stands in `signoff/pending` with its figure and cause.
 - At the release the row-write seam path (`u_rw.seam_addr` to `u_rw.seam_data`) went from the head
   register in the south strip to the write gathers' acceptance logic at the north end of the
   stripe stack and back within one cycle, about 240 ps of wire at SS. Since fbfe9ef the acceptance
-  reaches only the head's gate and flags; the path from the head north to the gathers remains
-  (runs/partition_route.rst).
+  reaches only the head's gate and flags; the path from the head north to the gathers remains,
+  and in run 49 it is not among the failing endpoints (runs/partition_route.rst).
 - The top's hold at FF on input ports that pass one buffer into a partition: at the release the
   top's delay chain scaled from SS to FF unlike the partition's clock. Since 1d9cd3e the chain
   meets the partitions at both corners on the estimate (run 42), but with views that carry the
@@ -180,11 +199,13 @@ Each stands in `signoff/pending` with its figure and cause.
 - The ECO stage estimates the nets that it changes from a global route made in its session, 12 to
   17% light in wire capacitance on the median, which it scales by 1.15; on run 32 it read -27.8 ps
   where the extraction after its route read -43.1 ps, and 19 pins stayed over the slew limit. It
-  keeps slew, capacitance and setup margins since fbfe9ef, not yet measured. Its setup repair removes no buffer, since a buffer removal ended
+  keeps slew, capacitance and setup margins since fbfe9ef; in run 49 its setup estimate (-63.1 ps) came within 2 ps of sign-off's (-61.3 ps), and on the top its hold estimate (+10.0 ps) read 15 ps better than sign-off's (-5.4 ps at FF). Its setup repair removes no buffer, since a buffer removal ended
   in a segmentation fault of the repair (a68e39c). On run 32's top its incremental global route
   wrote its congestion report to a file with a garbled name in the checkout's root.
-- The partition's VSS drop (0.55%) peaks at a tree buffer on the 0.9 um of rail past its row's last
-  strap stack beside an SRAM (runs/partition_route.rst).
+- The tree hook's delay buffers hang on the branch net that they delay, with no limit on its loads:
+  in run 49 one BUFx12f drove 14 of them over about 100 um, and two of their inputs read 323 ps of
+  slew at SS (limit 320 ps). Its gate groups are sized on the placement estimate, and one group's
+  routed leaf read 73.4 ps of clock slew at typical (bar 60 ps).
 - The chains are stitched in clock-gate order at placement, and the tree's gate copies then split
   22 of those runs (291 changes of gate against the check's bound of 280). Re-ordering after the
   tree passed the bound but cost 16 ps of setup at global route (run 37 against its control, run
