@@ -38,7 +38,23 @@ if {$timing_model} {
   set partition_view 1
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
+  # Each input's clock, as the constraints give it, for the check arcs below: the top has inputs
+  # on core_clk and on apb_pclk.
+  set ::port_clocks {}
+  rename set_input_delay sdc_set_input_delay
+  proc set_input_delay {args} {
+    set at [lsearch -exact $args -clock]
+    if {$at >= 0} {
+      set clock [lindex $args $at+1]
+      foreach port [lindex $args end] {
+        dict set ::port_clocks [get_full_name $port] $clock
+      }
+    }
+    sdc_set_input_delay {*}$args
+  }
   source $::env(SDC_FILE)
+  rename set_input_delay {}
+  rename sdc_set_input_delay set_input_delay
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell
 } else {
@@ -246,6 +262,10 @@ if {!$timing_model} {
 # in this session, with the derates, the input at the clock's edge and no uncertainty (the level
 # above adds its own), and replace the model's values: setup is the period less the worst setup
 # slack at the port, hold the negative of its worst hold slack, for a rising and a falling input.
+# Each input is timed against the clock that the constraints give it (the top's APB inputs against
+# apb_pclk), and only the model's arcs related to that clock's port are replaced. An input that the
+# constraints give no delay (the top's asynchronous resets) and an arc related to another clock
+# keep the model's nominal values, and the session says how many.
 proc data_inputs {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -256,16 +276,33 @@ proc data_inputs {} {
   return [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
 }
 
-proc check_arcs {} {
-  set arcs {}
-  set period [get_property [lindex [all_clocks] 0] period]
+# {clock ports} of the inputs with a delay in the constraints.
+proc clocked_inputs {} {
+  set found {}
   foreach port [data_inputs] {
     set name [get_full_name $port]
-    foreach edge {rise fall} {
-      foreach {check side} {setup max hold min} {
-        set slack [get_property $port slack_${side}_$edge]
-        if {$slack ne "" && abs($slack) < 1e20} {
-          dict set arcs $name $check $edge [expr {$check eq "setup" ? $period - $slack : -$slack}]
+    if {[dict exists $::port_clocks $name]} {
+      dict lappend found [dict get $::port_clocks $name] $port
+    }
+  }
+  return $found
+}
+
+# {port {clock_port check edge value}}
+proc check_arcs {} {
+  set arcs {}
+  dict for {clock ports} [clocked_inputs] {
+    set period [get_property [get_clocks $clock] period]
+    set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    foreach port $ports {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        foreach {check side} {setup max hold min} {
+          set slack [get_property $port slack_${side}_$edge]
+          if {$slack ne "" && abs($slack) < 1e20} {
+            dict set arcs $name $source $check $edge \
+              [expr {$check eq "setup" ? $period - $slack : -$slack}]
+          }
         }
       }
     }
@@ -281,19 +318,34 @@ proc replace_check_arcs {file arcs} {
   set check {}
   set moved 0
   set largest 0.0
+  set kept {}
   foreach line [read_model $file] {
     if {[regexp {^    pin\("?([^")]+)"?\)} $line -> pin]} {
       set check {}
     } elseif {$line eq "      timing() \{"} {
       set check {}
+      set related {}
+    } elseif {[regexp {^\s*related_pin : "?([^";]+)"?;} $line -> related]} {
     } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
     } elseif {$check ne {} && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
       set edge_now $edge
     } elseif {$check ne {} && [regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> indent old]} {
-      if {![dict exists $arcs $pin $check $edge_now]} {
+      if {![dict exists $::port_clocks $pin]} {
+        dict set kept $pin,$check,$edge_now,$related 1
+        lappend out $line
+        continue
+      }
+      set clock [dict get $::port_clocks $pin]
+      set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+      if {$related ne $source} {
+        dict set kept $pin,$check,$edge_now,$related 1
+        lappend out $line
+        continue
+      }
+      if {![dict exists $arcs $pin $source $check $edge_now]} {
         error "write_views: no $check arc timed for a $edge_now input at $pin"
       }
-      set new [dict get $arcs $pin $check $edge_now]
+      set new [dict get $arcs $pin $source $check $edge_now]
       set line [format {%svalues("%.5f");} $indent $new]
       set largest [expr {max($largest, abs($new - $old))}]
       incr moved
@@ -303,7 +355,7 @@ proc replace_check_arcs {file arcs} {
   set channel [open $file w]
   puts -nonewline $channel [join $out \n]
   close $channel
-  return [list $moved $largest]
+  return [list $moved $largest [dict size $kept]]
 }
 
 # TIMING MODEL
@@ -318,16 +370,19 @@ write_timing_model -scene $view_corner $view.func
 # scan_en, test_mode and core_rst_n are taken off. Paths that run on to an output are the model's
 # combinational arcs and not checks (test_mode to cdef_req_ready read 566 ps of setup at FF).
 set_clock_uncertainty 0 [all_clocks]
-set_input_delay 0 -clock [lindex [all_clocks] 0] [data_inputs]
+dict for {clock ports} [clocked_inputs] {
+  set_input_delay 0 -clock $clock $ports
+}
 unset_path_exceptions -from [data_inputs]
 set_false_path -to [all_outputs]
 set func_arcs [check_arcs]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set both_arcs [check_arcs]
 foreach model {both func} {
-  lassign [replace_check_arcs $view.$model [set ${model}_arcs]] moved largest
+  lassign [replace_check_arcs $view.$model [set ${model}_arcs]] moved largest kept
   puts [format "write_views: %d setup and hold values of the %s model timed with the derates, the\
-    largest move %.1f ps" $moved $model $largest]
+    largest move %.1f ps; %d nominal values kept (inputs without a delay, arcs of another clock)" \
+    $moved $model $largest $kept]
 }
 merge_models $view.both $view.func $view
 file delete $view.both $view.func
