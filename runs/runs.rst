@@ -194,3 +194,7 @@ or three threads (runs/partition_route.rst). Run 50's global-route row is its re
 we stopped it after 1,513 iterations, run 51 (the reset register moved after global placement)
 was stopped after its placement, and run 52's global route ended with the overflow shown
 (GRT-0116) before its repair.
+Run 53 is ``make signoff`` at 4e5a3d9 in run 49's build folder: every flow stage held, and it
+wrote the views and hand-off of both levels and ran both sign-off runs and every project check
+(runs/top_route.rst). Run 54 took run 47's routed partition in a scratch worktree with a useful-skew
+step in the ECO stage; it stopped in the ECO's repair (runs/partition_route.rst).

@@ -504,3 +504,41 @@ the committed map no longer matched; the project's ``bump-sources`` check failed
 difference in the same run. The map is now generated again from run 49's floorplan, and a
 separate ``signoff run --only ir`` on run 49's top with it (out of the flow, its own output folder)
 reads 0.99% on VDD (6.9 mV at ``u_col3``) and 0.96% on VSS (6.74 mV at ``u_col0``) against 1.6%.
+
+Run 53: the top's hand-off, flat timing and the macro check on run 49's databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The view script now times each input's setup and hold arcs against the clock that the constraints
+give it and replaces only the arcs related to that clock's port (4e5a3d9): run 49's top hand-off had
+stopped on ``apb_paddr[0]``, an APB input with a reference-pin delay on ``apb_pclk`` that the script
+set to ``core_clk``. The top's views now write (7,440 values timed at each corner, 12 kept at the
+model's nominal values: the two asynchronous resets, which have no input delay, and arcs related
+to the other clock), and the partition's slow view comes out byte-identical to run 49's.
+
+Run 53 is ``make signoff`` at 4e5a3d9 in run 49's build folder. The content stamps held every flow
+stage of both levels; it wrote both levels' views and hand-off folders, ran both sign-off runs again
+(their pending rows and the top's bump map had changed) and every project check, including the
+last phase that run 49 had not reached. It ended ``signoff: 4 open, not signed off``, with no item
+failed, after 2 h 22 min::
+
+   OPEN  signoff-tile_column   SIGNOFF OPEN tile_column (not signed off): 25 passed; open: slack, clocks, electrical
+   OPEN  signoff-pinnacle_ctx  SIGNOFF OPEN pinnacle_ctx (not signed off): 27 passed; open: slack, levels
+   OPEN  check-floorplan-final-tile_column   FAIL scan:clock_order  317 changes of clock gate ..., at most 296
+   OPEN  check-flat-timing     FAIL flat func  slow setup worst -75.2 ps  total -6364.6 ps
+   PASS  check-macros          check_macros: pass, 67 inputs
+
+The top's ``ir`` passes with the bump map generated from its floorplan (0.99% VDD, 0.96% VSS against
+1.6%), and ``bump-sources`` passes. Its timing is run 49's: setup -90.1 ps at SS, hold -5.4 ps at FF.
+Flat timing (both final netlists, each copy's SPEF): func setup -75.2 ps at SS, the partition's
+``lr_req_valid`` input path; hold -19.2 ps at FF in func and shift on
+``u_col3/u_seam.seam_w_wr_data[8]`` into ``u_seam2.g_flow[1].hold_data[8]``, which the views read at
+-5.4 ps: flat, the partition's clock to its seam output register shares only the top's trunk with
+the top's capture clock, so less reconvergence is credited than the view's single arc gets; shift
+setup met.
+
+The 13 seam SRAM inputs among the top's failing endpoints were read on run 49's final top
+(``u_seam2.u_ram_e.u_macro/wd_in[3]``, -34.2 ps): the path leaves ``u_seam2.g_flow[1].hold_valid``
+through an HB4xp67 hold buffer at the root of its net (121.5 ps at SS), then through ten slew
+buffers in series, each driving 8 to 12 of the SRAM's data-select loads along 110 um of the seam
+SRAM's pins (about 450 ps), and an AO21 to the pin. The hold buffer belongs on the branch that
+needed it and the select wants a tree, not a chain; neither is in the flow yet.

@@ -78,6 +78,21 @@ checkout in one go. Its results (`runs/partition_route.rst`, `runs/top_route.rst
   routed again in place of 5,245, and the router reached 0 violations after one retry on a pin
   without access.
 
+Run 53, `make signoff` at 4e5a3d9 in run 49's build folder, kept every flow stage of run 49 and
+ran what run 49 had not: the top's views and hand-off (the view script now times each input
+against its own clock, 4e5a3d9), both sign-off runs with the current pending rows and bump map, and
+the last phase. It ended `signoff: 4 open, not signed off` with no item failed:
+
+- `tile_column`: SIGNOFF OPEN, 25 checks passed; open `slack`, `clocks`, `electrical` (run 49's
+  figures, above).
+- `pinnacle_ctx`: SIGNOFF OPEN, 27 checks passed; open `slack` (setup -90.1 ps at SS, hold -5.4 ps
+  at FF) and `levels`; `ir` passes (0.99% VDD, 0.96% VSS), and so do electrical, clocks, routing,
+  DRC and LVS.
+- Flat timing (open): setup -75.2 ps at SS in `func` on the partition's `lr_req_valid` path, hold
+  -19.2 ps at FF on the partition's seam outputs into the top's seam registers; shift setup met.
+  The macro check, the bump sources and every other project check pass; the partition's final
+  floorplan check stays open on its scan-order item.
+
 | Change | Commit | Miss it answers | Evidence so far |
 | --- | --- | --- | --- |
 | Row-write head takes its load select from the tail flag; gather entry gates open on the port valid (RTL) | fbfe9ef | partition setup on the row-write seam path (-43.1 ps) and at the gather gates (-34.8 ps) | bench, coverage, mutants pass; latencies unchanged; run 49: no row-write seam path among the partition's failing endpoints |
@@ -117,10 +132,10 @@ is an estimate.
 | Partition hold WNS | >= 0 | +19.6 ps SS, +16.8 ps TT, +8.1 ps FF, both modes | run 49, sign-off `slack` |
 | Top setup WNS | >= 0 | `func`: -90.1 ps SS (open; 228 of 4,569 endpoints, 215 of them partition inputs), met at TT and FF; `shift`: met at every corner | run 49, sign-off `slack` |
 | Top hold WNS | >= 0 | met at SS and TT, -5.4 ps FF (open; 10 of 4,545 endpoints, -19.3 ps in all), both modes | run 49, sign-off `slack` |
-| Flat timing (top with its four partition copies) | >= 0 | not run in run 49; run 36's data: setup -77.7 ps at SS in `func` (open), met in `shift`; hold met | run 36, `check-flat-timing` |
+| Flat timing (top with its four partition copies) | >= 0 | setup -75.2 ps at SS in `func` (open), met in `shift`; hold -19.2 ps at FF in both modes (open) | run 53, `check-flat-timing` |
 | Slew / capacitance at SS | 320 ps / Liberty | partition: 5 pins over (open, worst 323.4 ps, inputs of two tree delay buffers), capacitance met; top: 0 pins over | run 49, sign-off `electrical` |
 | Static IR drop, partition | <= 0.4% each rail | 0.32% VDD, 0.26% VSS | run 49, sign-off `ir` |
-| Static IR drop, top | <= 1.6% each rail | 0.99% VDD, 0.96% VSS (separate `--only ir` run with the regenerated bump map; in run 49 itself `ir` stopped on the old map) | run 49, sign-off `ir` |
+| Static IR drop, top | <= 1.6% each rail | 0.99% VDD, 0.96% VSS | run 53, sign-off `ir` |
 | Clock-pin slew at typical / port-register offset | 60 ps / 50 ps | partition 73.4 ps (fails, 34 pins of one gate group) / 42.8 to 48.4 ps; top passes | run 49, sign-off `clocks` |
 | Partition insertion delay and skew | - | mean arrival 424 ps at SS and 280 ps at FF, skew 91.8 ps | run 49, sign-off `clocks` figures |
 | Hold buffers, partition | a few hundred (review's aim) | 208 after the tree, 442 more at the global route and 12 in the ECO (10,473 in run 22) | run 49 |
@@ -143,7 +158,11 @@ As of run 49 unless a line says otherwise.
 - Routing, DRC and LVS pass at both levels in run 49; electrical and clocks pass at the top.
 - The ECO stage reaches a routed database: it holds the cells that its repair leaves alone, routes
   3,040 nets again in place of 5,245, and its router reached 0 violations after one retry.
-- Views of the partition, one session a corner, with the shift arcs kept under `test_mode`.
+- Views of both levels, one session a corner, with the shift arcs kept under `test_mode`, and
+  the hand-off folders of both levels (run 53).
+- The top's static drop passes in the full sign-off run (run 53: 0.99% VDD, 0.96% VSS), with the
+  bump map generated from its floorplan, and the macro check passes on every netlist, LEF and
+  hand-off view.
 - `make signoff` builds both levels, resumes by content stamps, and prints a verdict for each level
   and check; `runs/signoff.csv` holds its record.
 - The cell-count rows are gone; the plan's sizes stand in the limits.
@@ -161,13 +180,14 @@ Each miss stands in `signoff/pending` with its figure and cause.
   buffers on one branch net with 14 loads.
 - `pinnacle_ctx` slack: setup -90.1 ps at SS (partition inputs through their views, and 13 seam
   SRAM inputs of the top's own), hold -5.4 ps at FF on ten partition seam outputs.
-- `pinnacle_ctx` levels: the partition is not signed off.
-- `pinnacle_ctx` ir and `bump-sources`: run 49's top read the bump map of the old die and its `ir`
-  stopped; the map generated again from run 49's floorplan is committed with this record and passes
-  a separate `--only ir` run (0.99% VDD, 0.96% VSS), not yet a full sign-off run.
-- The top's hand-off views fail in `make signoff` (the view script cannot re-time the APB inputs,
-  which carry reference-pin input delays on a second clock), and `make signoff` stops there, so
-  flat timing and the macro check did not run in run 49. Flat timing stands at run 36's data.
+- `pinnacle_ctx` levels: the partition is not signed off (SIGNOFF OPEN in run 53).
+- Flat timing (run 53): setup -75.2 ps at SS on the partition's `lr_req_valid` path, hold
+  -19.2 ps at FF on the partition's seam outputs, which the views read at -5.4 ps.
+- The top's 13 seam SRAM setup misses: a hold buffer (121.5 ps) at the root of the seam hold
+  select and a chain of ten slew buffers in series along the SRAM's data pins (run 49's top).
+- A useful-skew step in the ECO stage (scratch run 54) took the partition's setup from -79.3 ps to
+  -68.0 ps on placement estimates before the hold and offset bars held it, and stopped in the
+  repair that followed; it is not in the flow.
 - The partition's scan chains change clock gate 317 times against the final floorplan check's
   bound of 296.
 - `make signoff` has not run end to end from a clean checkout in one go.
