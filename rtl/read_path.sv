@@ -110,8 +110,14 @@ module read_path #(
   logic     tail_clk;
   logic [3:0] head_ahead;
   logic [3:0] tail_ahead;
+  logic     seam_waits;
 
-  assign req_ready = rst_n && enable && !tail_valid && space && !hold;
+  // A seam read that waits for its side holds the port, so that no row read is accepted behind
+  // it. Row write beats wait only for row reads, and a row read that waited behind a closed side
+  // would hold them, and the seam writes behind them, until a neighbour's seam row arrived.
+  assign seam_waits = head_valid && ((head_kind.seam_w && !seam_open_w)
+                                     || (head_kind.seam_e && !seam_open_e));
+  assign req_ready = rst_n && enable && !tail_valid && space && !hold && !seam_waits;
   assign head_from_input = accept && (!head_valid || (issue && !tail_valid));
   assign head_from_tail = issue && tail_valid;
   assign tail_load = accept && head_valid && !issue;
