@@ -64,18 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
-      "+test=ctx +seed=2",
-      "+test=order +seed=3",
-      "+test=pixel +seed=4",
-      "+test=seam +seed=5",
-      "+test=seq +seed=6",
-      "+test=errors +seed=7",
+      "+test=smoke +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=ctx +seed=2 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=order +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=pixel +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=seam,seam_deadlock,seam_random +seed=5 +verilator+rand+reset+2 +verilator+seed+32",
+      "+test=seq +seed=6 +verilator+rand+reset+2 +verilator+seed+37",
+      "+test=errors +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_core +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset_apb +seed=9",
+      "+test=reset_apb +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=cases",
-      "+test=workload +seed=12"
+      "+test=cases +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=workload +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

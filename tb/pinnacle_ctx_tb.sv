@@ -16,10 +16,11 @@ module pinnacle_ctx_tb;
   localparam int SNAPSHOTS = 8;
   localparam int CTX_RESPONSES = 5;
   localparam int READ_RESPONSES = 6;
-  localparam int RESET_LENGTH = 8;
+  localparam int CORE_RESET_LENGTH = 16;               // core_clk cycles, the minimum length
+  localparam int APB_RESET_LENGTH = 8;                 // apb_pclk cycles, the minimum length
   localparam int STALL_LIMIT = 4000;
   localparam int RELEASE_LIMIT = 64;
-  localparam int PROBES = 64;
+  localparam int PROBES = 128;
   localparam int CASE_RECORDS = 8192;
   localparam int REQUIRED_PIXEL_ACCESSES = 1000;
   localparam int REQUIRED_CTX_UPDATES = 500;
@@ -32,6 +33,11 @@ module pinnacle_ctx_tb;
   localparam int PARTIAL_READS = 24;
   localparam int PARTIAL_READ_DELAY = 4;
   localparam int FRAME_STREAM = 300;
+  localparam int DEADLOCK_LIMIT = 1000;
+  localparam int SEAM_FRAMES = 24;
+  localparam int SEAM_FRAME_ROWS = 8;
+  localparam int SEAM_FRAME_LIMIT = 10000;
+  localparam int ROW_PROBE_BASE = 16;
 
   // PORT COUNTS
   localparam int CTX_LATENCY = 4;
@@ -46,9 +52,13 @@ module pinnacle_ctx_tb;
   localparam int CORE_RESET_FIRST_ACCEPT_MIN = 45;
   localparam int CORE_RESET_FIRST_ACCEPT_MAX = 50;
 
-  // A ready may stay high for this many cycles after the reset pin falls: the pin is taken by a
-  // two-flop synchronizer, two pipeline stages and the partition's reset register.
-  localparam int RESET_ENTRY_CYCLES = 6;
+  // A ready may stay high for this many cycles after the reset pin falls, counted from the first
+  // rising edge with the pin low: the pin is taken by a two-flop synchronizer, two pipeline stages
+  // and the partition's reset register.
+  localparam int RESET_ENTRY_CYCLES = 5;
+
+  // A response in an output register can still leave in the cycle after.
+  localparam int RESET_RESPONSE_CYCLES = 6;
 
   // No port may be ready in this many cycles after the core reset pin rises, which the same
   // stages delay.
@@ -287,6 +297,8 @@ module pinnacle_ctx_tb;
 
   // RESET STATE
   bit           core_pin_low;
+  bit           ctrl_written;
+  bit           power_up_ready_seen [COLUMNS];
   longint       core_reset_start;
   longint       core_reset_end;
   bit           core_reset_applied;
@@ -1069,12 +1081,29 @@ module pinnacle_ctx_tb;
     end
   endfunction
 
+  // Both resets fall at time 0, so from the sixth cycle no port may be ready until software has
+  // written CTRL. A configuration captured from the sender's power-up state would show here.
+  function automatic void check_power_up();
+    logic [3:0] ready;
+    for (int column = 0; column < COLUMNS; column++) begin
+      ready = {lr_req_ready[column], cdef_req_ready[column], rw_ready[column], ctx_req_ready[column]};
+      if (ready != 0 && !power_up_ready_seen[column]) begin
+        power_up_ready_seen[column] = 1;
+        fail($sformatf("column %0d ready %b in cycle %0d after power-up, before any write to CTRL", column, ready,
+                       cycle));
+      end
+    end
+  endfunction
+
   // SAMPLE AT THE RISING EDGE
   always @(posedge core_clk) begin
     logic [3:0] taken;
-    if (core_pin_low && !core_reset_applied && cycle >= core_reset_start + RESET_ENTRY_CYCLES) begin
+    if (core_pin_low && !core_reset_applied && cycle >= core_reset_start + RESET_RESPONSE_CYCLES) begin
       model_core_reset();
       core_reset_applied = 1;
+    end
+    if (!ctrl_written && cycle >= RESET_ENTRY_CYCLES) begin
+      check_power_up();
     end
     if (checks_on) begin
       if (frame_enable_wait != 0) frame_arrival();
@@ -1522,6 +1551,9 @@ module pinnacle_ctx_tb;
       longint ticket;
       while (apb_command_valid) begin
         @(posedge apb_pclk);
+      end
+      if (write && address[11:2] == REG_CTRL[11:2]) begin
+        ctrl_written = 1;
       end
       apb_command_write = write;
       apb_command_address = address;
@@ -2974,6 +3006,210 @@ module pinnacle_ctx_tb;
       check_errors("no seam errors after frame start");
     endtask
 
+    // Waits until every queued transfer is accepted and answered, and stops the run if that takes
+    // longer than limit cycles.
+    static task wait_done(int limit, string what);
+      int waited;
+      waited = 0;
+      while (!all_idle() && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!all_idle()) begin
+        fail($sformatf("%s: transfers still pending %0d cycles after they were offered", what, limit));
+        show_state();
+        finish_bench();
+      end
+    endtask
+
+    // SEAM READS AHEAD OF STRIPE TRAFFIC IN TWO NEIGHBOURS
+    // Columns 0 and 1 each have a seam read of the other's row ahead of a stripe read, and a
+    // stripe beat ahead of the seam word that the other waits for. Columns 2 and 3 are off, so
+    // the west side of column 0 and the east side of column 1 have no neighbour. Each port offers
+    // its next transfer once the one before is accepted, and every transfer must complete.
+    static task test_seam_deadlock();
+      longint start;
+      int toward;
+      int away;
+      configure(4'h3, 1536, 1536, 1536, 1536);
+      set_rsp_ready(100);
+      frame_start();
+      for (int column = 0; column < 2; column++) begin
+        push_rw(column, 4, 0, 12, 1, random_samples());
+      end
+      wait_idle();
+      wait_cycles(20);
+
+      start = cycle + 4;
+      for (int column = 0; column < 2; column++) begin
+        toward = (column == 0) ? 9 : 8;
+        away = (column == 0) ? 8 : 9;
+        push_lr(column, toward, 0, 1, 0, start);
+        push_lr(column, 0, 0, 0, 0, start + 1);
+        push_lr(column, away, 0, 1, 0, start + 2);
+        push_rw(column, 4, 0, 12, 0, random_samples(), 0, start + 6);
+        push_rw(column, toward + 4, 0, 0, 1, {60'b0, random_seam_word()}, 0, start + 7);
+        push_rw(column, away + 4, 0, 0, 1, {60'b0, random_seam_word()}, 0, start + 8);
+      end
+      wait_done(DEADLOCK_LIMIT, "seam reads ahead of stripe traffic in columns 0 and 1");
+      wait_cycles(4);
+      check_errors("seam accesses towards the missing sides of columns 0 and 1");
+    endtask
+
+    // SEAM ROWS UNDER THE USAGE RULES
+    // Kinds 0 to 2 are stripe transfers, west seam transfers and east seam transfers.
+    static function void mix_kinds(int counts [3], ref int order [$]);
+      int left;
+      int pick;
+      int kind;
+      left = counts[0] + counts[1] + counts[2];
+      while (left != 0) begin
+        pick = $urandom % left;
+        kind = (pick < counts[0]) ? 0 : (pick < counts[0] + counts[1]) ? 1 : 2;
+        order.push_back(kind);
+        counts[kind]--;
+        left--;
+      end
+    endfunction
+
+    static function void block_kinds(int counts [3], int first, int second, int third, ref int order [$]);
+      int kinds [3];
+      kinds = '{first, second, third};
+      foreach (kinds[block]) begin
+        for (int index = 0; index < counts[kinds[block]]; index++) order.push_back(kinds[block]);
+      end
+    endfunction
+
+    static function int row_end_probe(int column, int row);
+      return ROW_PROBE_BASE + 2 * (SEAM_FRAME_ROWS * column + row);
+    endfunction
+
+    static function int row_start_probe(int column, int row);
+      return row_end_probe(column, row) + 1;
+    endfunction
+
+    // One superblock row of a tile engine that keeps only the written rules. The row write port
+    // carries stripe beats and the seam words of both sides, the restoration port stripe reads and
+    // the seam reads of both sides, each side with exactly one last mark. The first seam word of
+    // the row waits until the last seam read of the row before has been accepted.
+    static function void engine_row(int column, int row, longint start);
+      int counts [3];
+      int order [$];
+      int final_of [3];
+      int kind;
+      int first_side;
+      int second_side;
+      int first_write;
+      int first_read;
+      int last_read;
+      bit writes_mixed;
+      bit beats_ahead;
+      bit seam_read_ahead;
+      request_t request;
+
+      // Half the rows take the order that deadlocked two neighbours: a seam read of one side
+      // ahead of the stripe reads, and the stripe beats ahead of the seam words, offered a few
+      // cycles after that seam read was accepted, so that a stripe read can come between.
+      case ($urandom % 4)
+        0: {writes_mixed, beats_ahead, seam_read_ahead} = 3'b100;
+        1: {writes_mixed, beats_ahead, seam_read_ahead} = 3'b010;
+        default: {writes_mixed, beats_ahead, seam_read_ahead} = 3'b001;
+      endcase
+      first_side = random_range(1, 2);
+      second_side = 3 - first_side;
+
+      // ROW WRITE PORT
+      counts[0] = beats_ahead ? random_range(2, 4) : random_range(seam_read_ahead, 3);
+      counts[1] = random_range(1, 4);
+      counts[2] = random_range(1, 4);
+      order.delete();
+      if (writes_mixed) mix_kinds(counts, order);
+      else block_kinds(counts, 0, first_side, second_side, order);
+      foreach (order[index]) begin
+        final_of[order[index]] = index;
+      end
+      first_write = -1;
+      foreach (order[index]) begin
+        kind = order[index];
+        if (kind == 0) begin
+          push_rw(column, random_range(4, 11), random_range(0, 1535), random_range(1, 12), ($urandom % 8) == 0,
+                  random_samples(), random_range(0, 3), start);
+          if (seam_read_ahead && index == 0) begin
+            chain_last(column, RW, row_start_probe(column, row), random_range(2, 8));
+          end
+        end else begin
+          if (first_write < 0) first_write = queue[column][RW].size();
+          push_seam_write(column, 11 + kind, random_range(0, 23), random_seam_word(), index == final_of[kind],
+                          random_range(0, 3));
+        end
+      end
+      if (row > 0) begin
+        request = queue[column][RW][first_write];
+        request.wait_probe = 8'(row_end_probe(column, row - 1));
+        queue[column][RW][first_write] = request;
+      end
+
+      // RESTORATION READ PORT
+      counts[0] = random_range(seam_read_ahead, 3);
+      counts[1] = random_range(1, 4);
+      counts[2] = random_range(1, 4);
+      order.delete();
+      if (seam_read_ahead) block_kinds(counts, first_side, 0, second_side, order);
+      else mix_kinds(counts, order);
+      foreach (order[index]) begin
+        final_of[order[index]] = index;
+      end
+      first_read = -1;
+      last_read = -1;
+      foreach (order[index]) begin
+        kind = order[index];
+        if (kind == 0) begin
+          push_lr(column, random_range(0, 7), random_range(0, 1535), 0, random_range(0, 3), start);
+        end else begin
+          if (first_read < 0) first_read = queue[column][LR].size();
+          last_read = queue[column][LR].size();
+          push_seam_read(column, 7 + kind, random_range(0, 23), index == final_of[kind], random_range(0, 3));
+        end
+      end
+      request = queue[column][LR][first_read];
+      request.probe = 8'(row_start_probe(column, row));
+      queue[column][LR][first_read] = request;
+      request = queue[column][LR][last_read];
+      request.probe = 8'(row_end_probe(column, row));
+      queue[column][LR][last_read] = request;
+    endfunction
+
+    static task test_seam_random();
+      longint start;
+      configure(4'hF, 1536, 1536, 1536, 1536);
+      for (int column = 0; column < COLUMNS; column++) begin
+        for (int code = 4; code < PIXEL_ROWS; code++) begin
+          fill_row(column, code);
+        end
+      end
+      wait_idle();
+
+      for (int frame = 0; frame < SEAM_FRAMES; frame++) begin
+        frame_start();
+        clear_probes();
+        for (int column = 0; column < COLUMNS; column++) begin
+          for (int port = 0; port < PORTS; port++) begin
+            rsp_ready_percent[column][port] = (frame % 2 == 0) ? 100 : random_range(50, 100);
+          end
+        end
+        for (int column = 0; column < COLUMNS; column++) begin
+          start = cycle + 4 + random_range(0, 30);
+          for (int row = 0; row < SEAM_FRAME_ROWS; row++) begin
+            engine_row(column, row, start);
+          end
+        end
+        wait_done(SEAM_FRAME_LIMIT, $sformatf("seam frame %0d under the usage rules", frame));
+        wait_cycles(4);
+        check_errors($sformatf("seam accesses towards the missing sides in frame %0d", frame));
+      end
+      set_rsp_ready(100);
+    endtask
+
     // SEQUENCER
     static function void sequencer_rows(int column, int rows, int first_gap, int most_requests, int gap_limit);
       int requests;
@@ -3287,7 +3523,7 @@ module pinnacle_ctx_tb;
         end
         reset_traffic(600, 1);
         wait_cycles(random_range(100, 400));
-        core_reset_pulse((iteration == 0) ? RESET_LENGTH : random_range(RESET_LENGTH, 30), 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+        core_reset_pulse((iteration == 0) ? CORE_RESET_LENGTH : random_range(CORE_RESET_LENGTH, 30), 0.1 + 0.8 * real'($urandom % 100) / 100.0);
         recover_core_reset("configuration sent again after the core reset");
         balance_rows();
         wait_idle();
@@ -3301,7 +3537,7 @@ module pinnacle_ctx_tb;
       end
 
       // SEAM STATE IS CLEAR AFTER THE CORE RESET
-      core_reset_pulse(RESET_LENGTH, 0.5);
+      core_reset_pulse(CORE_RESET_LENGTH, 0.5);
       recover_core_reset("configuration after the last core reset");
       push_seam_write(0, 13, 10, random_seam_word(), 0, 0);
       push_seam_write(0, 13, 11, random_seam_word(), 1, 40);
@@ -3328,7 +3564,7 @@ module pinnacle_ctx_tb;
         push_seam_read(1, 8, 20 + index, index == 11);
       end
       wait_cycles(random_range(1, 6));
-      core_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+      core_reset_pulse(CORE_RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
       recover_core_reset("configuration after a core reset during seam reads");
       for (int index = 0; index < 12; index++) begin
         push_seam_write(0, 13, 20 + index, random_seam_word(), index == 11);
@@ -3349,7 +3585,7 @@ module pinnacle_ctx_tb;
       wait_cycles(4);
       reset_traffic(200, 1);
       wait_cycles(random_range(40, 120));
-      core_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+      core_reset_pulse(CORE_RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
       wait_cycles(20);
       test_mode_request = 0;
       recover_core_reset("configuration after a core reset in test mode");
@@ -3361,7 +3597,7 @@ module pinnacle_ctx_tb;
       wait_idle();
       test_mode_request = 1;
       wait_cycles(4);
-      apb_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+      apb_reset_pulse(APB_RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
       apb_expect(REG_ID, ID_VALUE);
       apb_expect(REG_CTRL, 32'h0, 32'hF);
       test_mode_request = 0;
@@ -3397,7 +3633,7 @@ module pinnacle_ctx_tb;
         core_rows = rows_word();
         reset_traffic(500, 0);
         wait_cycles(random_range(100, 300));
-        apb_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+        apb_reset_pulse(APB_RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
 
         // the register file answers in the first cycle after its reset
         apb_expect(REG_ID, ID_VALUE);
@@ -3436,7 +3672,7 @@ module pinnacle_ctx_tb;
 
       // DEFAULT WIDTHS AFTER AN APB RESET
       configure(4'hF, 1000, 900, 1001, 700);
-      apb_reset_pulse(RESET_LENGTH, 0.3);
+      apb_reset_pulse(APB_RESET_LENGTH, 0.3);
       recover_apb_reset("default configuration after the second APB reset");
       config_changing = 1;
       apb_write(REG_CTRL, 32'hF);
@@ -3461,7 +3697,7 @@ module pinnacle_ctx_tb;
       push_seam_write(0, 13, 50, random_seam_word(), 1);
       push_seam_write(2, 12, 51, random_seam_word(), 1);
       wait_idle();
-      apb_reset_pulse(RESET_LENGTH, 0.7);
+      apb_reset_pulse(APB_RESET_LENGTH, 0.7);
       recover_apb_reset("default configuration after the third APB reset");
       configure(4'hF, 1536, 1536, 1536, 1536);
       frame_start();
@@ -3505,11 +3741,11 @@ module pinnacle_ctx_tb;
       fork
         begin
           #(core_delay_ns);
-          core_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+          core_reset_pulse(CORE_RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
         end
         begin
           #(apb_delay_ns);
-          apb_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+          apb_reset_pulse(APB_RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
         end
       join
     endtask
@@ -3567,7 +3803,7 @@ module pinnacle_ctx_tb;
           end
           begin
             wait_cycles(offset);
-            core_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+            core_reset_pulse(CORE_RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
           end
         join
         check_status_values(errors_before, rows_before, 6);
@@ -3601,7 +3837,7 @@ module pinnacle_ctx_tb;
           apb_access(1'b1, REG_CTRL, 32'hA, ignored, slverr);
           begin
             wait_cycles(offset);
-            apb_reset_pulse(RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
+            apb_reset_pulse(APB_RESET_LENGTH, 0.1 + 0.8 * real'($urandom % 100) / 100.0);
           end
         join
         recover_apb_reset("defaults after an APB reset during a transfer");
@@ -3834,6 +4070,7 @@ module pinnacle_ctx_tb;
       core_reset_start = 0;
       core_reset_end = -1;
       core_reset_applied = 0;
+      ctrl_written = 0;
       cfg_enables = '0;
       test_mode_request = 0;
       reg_ctrl = '0;
@@ -3846,6 +4083,7 @@ module pinnacle_ctx_tb;
         reg_width[column] = 'h600;
         ctx_block_next[column] = 0;
         release_wait[column] = 0;
+        power_up_ready_seen[column] = 0;
         for (int kind = 0; kind < 3; kind++) begin
           window_count[column][kind] = 0;
         end
@@ -3901,6 +4139,40 @@ module pinnacle_ctx_tb;
       endcase
     endfunction
 
+    // TEST SELECTION
+    // +test can name several tests, separated by commas, and they run in turn in one simulation.
+    static function void split_tests(string names, ref string tests [$]);
+      int start;
+      start = 0;
+      for (int index = 0; index <= names.len(); index++) begin
+        if (index == names.len() || names[index] == ",") begin
+          tests.push_back(names.substr(start, index - 1));
+          start = index + 1;
+        end
+      end
+    endfunction
+
+    static task run_test(string name);
+      case (name)
+        "smoke": test_smoke();
+        "ctx": test_ctx();
+        "frame_overlap": test_frame_overlap();
+        "order": test_order();
+        "pixel": test_pixel();
+        "seam": test_seam();
+        "seam_deadlock": test_seam_deadlock();
+        "seam_random": test_seam_random();
+        "seq": test_seq();
+        "errors": test_errors();
+        "reset_core": test_reset_core();
+        "reset_apb": test_reset_apb();
+        "reset_both": test_reset_both();
+        "cases": run_cases();
+        "workload": test_workload();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
     static task finish_bench();
       if (finished) return;
       finished = 1;
@@ -3925,8 +4197,13 @@ module pinnacle_ctx_tb;
     endtask
 
     static task watchdog();
+      string tests [$];
       int limit;
-      limit = watchdog_us(test_name);
+      split_tests(test_name, tests);
+      limit = 0;
+      foreach (tests[index]) begin
+        limit += watchdog_us(tests[index]);
+      end
       #(limit * 1000.0);
       fail($sformatf("watchdog: the run did not end within %0d us", limit));
       show_state();
@@ -3935,6 +4212,7 @@ module pinnacle_ctx_tb;
 
   endclass
 
+  // Both resets are low from time 0 for their minimum lengths, and the core leaves reset first.
   task automatic power_up();
     core_rst_n = 1'b0;
     test_mode = 1'b0;
@@ -3950,19 +4228,26 @@ module pinnacle_ctx_tb;
       cdef_req_valid[column] = 1'b0;
       lr_req_valid[column] = 1'b0;
     end
-    #(apb_period * 12 + apb_phase);
-    apb_presetn = 1'b1;
-    apb_pin_low = 0;
-    apb_rise_cycle = apb_cycle;
-    #(7.3);
-    core_rst_n = 1'b1;
-    core_pin_low = 0;
-    core_reset_end = cycle;
+    fork
+      begin
+        #(core_period * CORE_RESET_LENGTH);
+        core_rst_n = 1'b1;
+        core_pin_low = 0;
+        core_reset_end = cycle;
+      end
+      begin
+        #(apb_period * APB_RESET_LENGTH);
+        apb_presetn = 1'b1;
+        apb_pin_low = 0;
+        apb_rise_cycle = apb_cycle;
+      end
+    join
     repeat (300) @(posedge core_clk);
     bench::wait_settled("configuration sent after power-up");
   endtask
 
   initial begin : main
+    string tests [$];
     core_period = 0.0;
     bench::init_state();
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -3988,22 +4273,10 @@ module pinnacle_ctx_tb;
       end
     join_none
     power_up();
-    case (test_name)
-      "smoke": bench::test_smoke();
-      "ctx": bench::test_ctx();
-      "frame_overlap": bench::test_frame_overlap();
-      "order": bench::test_order();
-      "pixel": bench::test_pixel();
-      "seam": bench::test_seam();
-      "seq": bench::test_seq();
-      "errors": bench::test_errors();
-      "reset_core": bench::test_reset_core();
-      "reset_apb": bench::test_reset_apb();
-      "reset_both": bench::test_reset_both();
-      "cases": bench::run_cases();
-      "workload": bench::test_workload();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    bench::split_tests(test_name, tests);
+    foreach (tests[index]) begin
+      bench::run_test(tests[index]);
+    end
     bench::wait_idle();
     if (!bench::responses_done()) fail("reads still unanswered at the end");
     bench::finish_bench();

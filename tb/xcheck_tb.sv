@@ -56,7 +56,11 @@ module xcheck_tb;
 
   logic         checking;
   logic         traffic;
+  logic         idle_ports;
+  logic         apb_first;
+  integer       core_reset_cycles;
   integer       unknown;
+  integer       readies;
   integer       samples;
   integer       cycle;
 
@@ -227,6 +231,16 @@ module xcheck_tb;
     forever #2.5 apb_pclk = ~apb_pclk;
   end
 
+  // POWER-UP STATE OF THE CONFIGURATION REQUEST
+  // Icarus takes an if on an unknown condition as false, so a request flop that powers up unknown
+  // is never captured by the core. The flop starts high instead, its worst power-up value, with
+  // the held configuration still unknown.
+  initial begin
+    force dut.u_regs.u_config_source.request = 1'b1;
+    #0.2;
+    release dut.u_regs.u_config_source.request;
+  end
+
   // CONTROL OUTPUTS
   function automatic logic [CONTROLS-1:0] controls();
     logic [CONTROLS-1:0] value;
@@ -246,8 +260,23 @@ module xcheck_tb;
 
   always @(posedge core_clk) begin
     logic [CONTROLS-1:0] seen;
+    logic [3:0] ready;
     cycle = cycle + 1;
     seen = controls();
+
+    // From the sixth cycle after power-up no port may be ready, or unknown, until CTRL is written.
+    if (idle_ports && cycle >= 6) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        ready = {lr_req_ready[column], cdef_req_ready[column], rw_ready[column], ctx_req_ready[column]};
+        if (ready !== 4'b0) begin
+          readies = readies + 1;
+          if (readies <= 20) begin
+            $display("column %0d ready %b in cycle %0d after power-up, before any write to CTRL", column, ready, cycle);
+          end
+        end
+      end
+    end
+
     if (checking) begin
       samples = samples + 1;
       for (int index = 0; index < CONTROLS; index++) begin
@@ -294,6 +323,7 @@ module xcheck_tb;
   end
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    idle_ports = 1'b0;
     @(negedge apb_pclk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -321,10 +351,17 @@ module xcheck_tb;
   endtask
 
   // SEQUENCE
+  // The core reset length is given in core_clk cycles (+core_reset_cycles, 16 by default, the
+  // minimum). By default both resets are released at their minimum lengths, the core first, and
+  // +apb_first releases the APB reset at 60 ns and the core reset 7 ns later.
   initial begin
+    if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) core_reset_cycles = 16;
+    apb_first = $test$plusargs("apb_first");
     checking = 1'b0;
     traffic = 1'b0;
+    idle_ports = 1'b1;
     unknown = 0;
+    readies = 0;
     samples = 0;
     cycle = 0;
     core_rst_n = 1'b0;
@@ -336,12 +373,20 @@ module xcheck_tb;
     apb_pwdata = '0;
 
     // both resets from the start, checked once they have acted
-    #12;
-    checking = 1'b1;
-    #48;
-    apb_presetn = 1'b1;
-    #7;
-    core_rst_n = 1'b1;
+    fork
+      begin
+        #12;
+        checking = 1'b1;
+      end
+      begin
+        #(apb_first ? 67 : core_reset_cycles);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(apb_first ? 60 : 40);
+        apb_presetn = 1'b1;
+      end
+    join
     #300;
     apb_read(12'h000);
     apb_read(12'h02C);
@@ -354,7 +399,7 @@ module xcheck_tb;
 
     // each reset alone at its minimum length
     core_rst_n = 1'b0;
-    #8;
+    #(core_reset_cycles);
     core_rst_n = 1'b1;
     #300;
     traffic = 1'b1;
@@ -366,10 +411,12 @@ module xcheck_tb;
     apb_presetn = 1'b1;
     #300;
 
-    if (unknown == 0 && samples > 0) begin
-      $display("XCHECK PASS: %0d control outputs known in each of %0d cycles", CONTROLS, samples);
+    if (unknown == 0 && readies == 0 && samples > 0) begin
+      $display("XCHECK PASS: %0d control outputs known in each of %0d cycles, no port ready before CTRL was written",
+               CONTROLS, samples);
     end else begin
-      $display("XCHECK FAIL: %0d unknown control outputs in %0d cycles", unknown, samples);
+      $display("XCHECK FAIL: %0d unknown control outputs in %0d cycles, %0d port readies before CTRL was written",
+               unknown, samples, readies);
     end
     $finish;
   end
