@@ -170,7 +170,7 @@ Second review
 Found in verification
 ---------------------
 
-These faults were shown by the bench against the specification and the RTL. Each changed the
+These faults were shown in verification against the specification and the RTL. Each changed the
 specification, so each was reviewed like the rows above.
 
 .. list-table::
@@ -210,3 +210,23 @@ specification, so each was reviewed like the rows above.
        holds at that depth; rows written in turn in short runs stay below one beat a cycle.
      - ``+test=pixel``: seven writer patterns on both pixel buffers, with and without reads, timed
        from the 21st beat.
+   * - VF4
+     - Columns 0 and 1 each have a seam read of the other's row 0 ahead of a stripe read at the
+       restoration port, and a stripe beat ahead of its seam word at the row write port. Each
+       stripe beat waits for the stripe read behind the closed seam read, so neither seam word
+       reaches the top, neither side opens, and the block stops, although both columns keep the
+       usage rule.
+     - high
+     - The restoration port holds ``lr_req_ready`` low while a seam read waits for its side, so no
+       read is accepted behind a waiting seam read and no row write beat waits for one.
+     - ``+test=seam_deadlock`` and ``+test=seam_random``.
+   * - VF5
+     - Both resets are held for their minimum length from power-up, the core is released first, and
+       the start state is random. The core's configuration receiver leaves reset while the APB
+       side's request flop, not yet reset, is still seen high, captures the random held word, and
+       runs columns enabled under a configuration that was never written until the default
+       transfer arrives.
+     - high
+     - The minimum length of ``core_rst_n`` is 16 ``core_clk`` cycles, so the receiver leaves reset
+       only after it has seen the request low.
+     - The four-state check, power-up case, and a bench power-up run.

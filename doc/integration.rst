@@ -193,7 +193,7 @@ Resets and start-up
      - Minimum length
      - Alone, it does
    * - ``core_rst_n``
-     - 8 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles
      - Resets every core register. The columns are disabled until the APB side, which sees the core
        leave reset, sends the programmed configuration again. SRAM contents are kept, but samples
        held in a gather entry at the reset are lost.
@@ -203,12 +203,17 @@ Resets and start-up
        transfers in flight are done.
 
 Both resets are asynchronous and active low, and each is synchronized once in its own domain. They
-can be applied in either order, alone or together. At power-up both are held low for at least
-their minimum length with both clocks running, and then released in any order.
+can be applied in either order, alone or together. At power-up both are low from the time both
+clocks run, are held low for at least their minimum length, and are then released in any order.
+The 16 cycles of ``core_rst_n`` assume ``apb_pclk`` at its 5 ns period from power-up. With a slower
+``apb_pclk``, ``core_rst_n`` must stay low for at least three ``apb_pclk`` periods as well, because
+the core's configuration receiver must not leave reset before the APB side's request flop has taken
+its reset and the core's synchronizer has seen it low.
 
 * A core port can still accept a transfer in the first five ``core_clk`` cycles after
-  ``core_rst_n`` falls, and is not ready from the sixth.
-* After ``core_rst_n`` rises no port is ready for at least five cycles, and then only once a
+  ``core_rst_n`` falls (counting from the first ``core_clk`` rising edge at which the pin is low),
+  and is not ready from the sixth.
+* After ``core_rst_n`` rises no core port is ready for at least five cycles, and then only once a
   configuration transfer has enabled its column.
 * ``apb_pready`` is low while the register file is in reset. An access whose setup phase fell in
   reset is taken in its first access cycle after it.
@@ -221,7 +226,9 @@ Software then starts the block as follows:
 4. Read ``ERROR`` and ``ROWS`` for status. A frame start clears both.
 
 After an APB reset alone, software programs the columns again and gives a frame start. After a core
-reset alone no software action is needed.
+reset alone no software action is needed. The tile engines start their current superblock rows
+again, because the reset clears the seam row state, the sequencer and the left-context copies, and
+seam rows ended before the reset are not kept.
 
 Scan and test
 -------------
@@ -310,11 +317,15 @@ Usage rules for the tile engines
 These rules are not enforced by the block. A tile engine that breaks them can stop the block.
 
 * A column ends its restoration seam reads of a superblock row, on both sides, before it offers
-  the seam writes of the next superblock row. Without this rule two neighbouring columns can hold
-  each other for ever (VF2 in the design review).
+  the seam writes of the next superblock row. It has ended them once its last seam read of the row
+  on each side has been accepted. Without this rule a column can offer the seam writes of the next
+  row ahead of a row write that one of its own restoration row reads waits for, and two
+  neighbouring columns doing so hold each other for ever (VF2 in the design review).
 * A column marks the last seam word of each superblock row with ``rw_last`` and its last seam read
   with ``lr_req_last``, once per side and row, even towards a missing or disabled neighbour.
-* Configuration changes and frame starts are made with the columns idle.
+* Configuration changes and frame starts are made with the columns idle. A row write beat has no
+  response, so a column is idle once no request is offered at its ports, every read has been
+  answered, and a read accepted after its last row write beat has been answered.
 
 Hand-off views
 --------------
@@ -412,8 +423,9 @@ Known weaknesses
   0.4% (run 32). The top misses hold by 13.5 ps at FF on 19 inputs that pass one buffer into a
   partition, and output setup by 2.0 ps at SS on three scan outputs (run 36). Flat timing reads
   -78.1 ps of setup at SS and -20.5 ps of hold at FF (run 36).
-* Neighbouring columns can deadlock through the seam SRAMs unless the tile engines keep the first
-  usage rule above. The design does not prevent it.
+* Neighbouring columns can deadlock through the seam SRAMs if the tile engines break the first
+  usage rule above, which the block does not check. With the rule kept, no chain of waits between
+  columns can form.
 * A row read right after its own column's row-write beats can take 7 to 20 cycles while the beats
   wait for gather entries. Three or four rows written in turn at unaligned positions took 313
   cycles for 40 beats. The interface allows both.

@@ -68,10 +68,12 @@ Acceptance. ``ctx_req_ready`` is low:
 * while five reads are accepted and their responses not yet taken (the response buffer holds five).
 
 Sequencing. In the cycle after a request with ``ctx_req_sbrow_end`` is accepted, ``seq_row_done`` is
-high for exactly one cycle. The sequencer answers within eight cycles once the rule of the
-sequencer section allows the column to go on. The port then waits for a one-cycle ``seq_go`` pulse, and
-``ctx_req_ready`` can be high again in the cycle after it. A ``seq_go`` that comes while the port is
-not waiting is ignored. ``seq_frame_start`` ends the wait.
+high for exactly one cycle. The sequencer answers within eight cycles of the ``seq_row_done`` pulse
+(of the column or of a neighbour) after which the rule of the sequencer section allows the column to
+go on. The port then waits for a one-cycle ``seq_go`` pulse, and ``ctx_req_ready`` can be high again
+in the cycle after it. A ``seq_go`` that comes while the port is not waiting is ignored.
+``seq_frame_start`` also ends the wait, and ``ctx_req_ready`` can then be high in the cycle after
+the pulse.
 
 Latency. A read accepted in cycle 0 has its data at the pins in cycle 4. With reads offered in every
 cycle and ``ctx_rsp_ready`` high, one read is accepted every cycle. With updates offered in every
@@ -107,8 +109,9 @@ Port                    Dir   Meaning
 ========== =============================================== ================
 
 A pixel beat writes its samples to positions ``rw_x`` to ``rw_x + rw_count - 1`` of the row. A
-count of 13 to 15 is illegal: the beat is dropped and ``err_event[1]`` pulses. A count of 0 writes
-nothing but still flushes when ``rw_last`` is set.
+count of 13 to 15 is illegal: the beat is dropped and only ``err_event[1]`` pulses, even when its
+samples reach past the width limit. A count of 0 writes nothing but still flushes when ``rw_last``
+is set.
 
 Width limit. A luma row ends at ``min(cfg_tile_width, 1536)`` samples, and a chroma row (Cb and Cr
 interleaved) at ``min(cfg_tile_width`` rounded up to even``, 1536)``. Samples at or past the limit
@@ -124,12 +127,17 @@ A seam beat (row 12 or 13) is passed to the top in order with the pixel beats. A
 in the partition's seam write register for ``seam_*_wr_ready``, and a second seam beat to the same
 side waits behind it in the input stage, which holds every later beat.
 
-Usage rule. A restoration row read waits for the row write beats accepted before it, and the seam
-reads behind it wait too. So if a column offered the seam writes of superblock row r+1 while its own
-restoration seam reads of row r were still to come, two neighbouring columns could each hold the
-other's seam reads behind their held seam writes and never finish. Each column therefore ends its
-restoration seam reads of a superblock row, on both sides, before it offers the seam writes of the
-next superblock row.
+Usage rule. Each column ends its restoration seam reads of a superblock row, on both sides, before
+it offers the seam writes of the next superblock row. It has ended them once its last seam read of
+the row on each side (the one with ``lr_req_last``) has been accepted. The rule is needed because a
+restoration row read waits for every beat accepted before it, a seam beat included, and the seam
+reads behind the row read wait too. A column could otherwise offer the seam writes of row r+1 ahead
+of a row write that one of its own restoration row reads of row r waits for. Those seam writes wait
+for the neighbour's seam reads of row r, the row write and the row read wait behind them, and the
+column's own seam reads of row r wait behind the row read, so two neighbouring columns doing this
+hold each other for ever. No other chain of waits through the seam SRAMs arises, because a beat
+waits only for the row reads of its own pixel buffer accepted in its cycle or earlier, and no read
+is accepted behind a seam read that waits for its side.
 
 Throughput. With beats offered every cycle and no read, one beat is accepted every cycle for beats
 that continue one row, or two rows in turn, in increasing x, once the first word of each row has
@@ -155,7 +163,7 @@ Port                         Dir   Meaning
 ``lr_req_ready``             out   request ready
 ``lr_req_row[3:0]``          in    0 to 7 stripe rows, 8 west seam, 9 east seam, others illegal
 ``lr_req_x[10:0]``           in    first sample position, or the seam word in bits 6..0
-``lr_req_last``              in    seam reads: last seam read of a superblock row
+``lr_req_last``              in    seam reads: last seam read of a superblock row. Others: ignored
 ``lr_rsp_valid``             out   response valid
 ``lr_rsp_ready``             in    response ready
 ``lr_rsp_data[119:0]``       out   samples ``x`` to ``x+11``, or the seam word in bits 59..0
@@ -166,13 +174,19 @@ zero, and no SRAM word past the last word of the row is read. A seam read return
 word with bits 119..60 zero. An illegal ``lr_req_row`` (10 to 15) returns zero and pulses
 ``err_event[2]``. Responses leave in request order.
 
-Acceptance. A read port's ready is low from the cycle after ``cfg_enable`` is seen low (the
-partition registers it), while the partition is in reset, while six reads wait for their responses
-to be taken, and in cycles that the partition keeps for the gather buffer's own bank accesses. Those are at most one cycle in two, and only while a complete
-entry waits for its bank with fewer than two entries free, or while a partly written entry waits for
-the bank read that fills it. A restoration seam
-read is accepted at the port but waits inside the partition while its side is closed, and holds the
-reads behind it.
+Acceptance. Reads issue in order. A row read issues only after every row write beat accepted
+before it has left the row write input stage, and a seam read once its side is open. A read port's
+ready is low:
+
+* from the cycle after ``cfg_enable`` is seen low (the partition registers it) and while the
+  partition is in reset;
+* while two accepted reads wait to issue (the input stage holds two);
+* at the restoration port, while the oldest read waiting to issue is a seam read whose side is not
+  open, so that no read is accepted behind it;
+* while six reads wait for their responses to be taken;
+* in cycles that the partition keeps for the gather buffer's own bank accesses. Those are at most
+  one cycle in two, and only while a complete entry waits for its bank with fewer than two entries
+  free, or while a partly written entry waits for the bank read that fills it.
 
 Seam read order. After a seam read with ``lr_req_last`` leaves the input stage, the side is closed
 inside the partition. It opens again after ``seam_*_rd_open`` has been seen low and then high. A
@@ -180,9 +194,11 @@ seam read of row r+1 therefore never reaches the top before the top has seen the
 
 Latency. A row read or a seam read accepted in cycle 0 on an open side, with no older transfer
 waiting, has its data at the pins in cycle 5. Older transfers include the row write beats of the
-same column: a row read waits for every beat accepted before it to enter the gather buffer, and a
+same column: a row read waits for every beat accepted before it to leave the row write input stage,
+a seam beat included, which waits there while the top holds the previous seam word of its side. A
 beat that needs a gather entry while the buffer drains can take several cycles. With reads offered
-every cycle and the response ready high, one is accepted every cycle outside the held cycles above.
+every cycle and the response ready high, one is accepted every cycle outside the cycles listed under
+Acceptance.
 
 Seam ports (to the top)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,7 +248,7 @@ Port                        Dir   Meaning
 ================ =========================================================================
 Bit              Event
 ================ =========================================================================
-``err_event[0]`` a row write beat had samples at or past the width limit
+``err_event[0]`` a row write beat that was not dropped had samples at or past the width limit
 ``err_event[1]`` a row write beat had an illegal row code or count and was dropped
 ``err_event[2]`` a restoration read had an illegal row code
 ``err_event[3]`` a left-context request had ``ctx_req_addr[5:2]`` not zero
@@ -294,8 +310,9 @@ Offset  Name            Access Reset      Fields
 
 In ``ERROR``, bits 3..0 of a column are its ``err_event`` bits, bit 4 a seam access towards a
 missing or disabled west neighbour, and bit 5 the same towards the east. Errors and row counts are
-kept in the core and cleared by frame start. Writes to read-only registers are ignored. Any other
-offset reads zero and raises ``apb_pslverr``.
+kept in the core and cleared by frame start. Bits outside the listed fields read zero and are
+ignored on write. Writes to read-only registers are ignored. Any other offset reads zero and raises
+``apb_pslverr``.
 
 An access completes in its first access cycle (no wait state), except while the register file is
 in reset: ``apb_pready`` is then low, and an access whose setup phase fell in reset is taken in its
@@ -311,7 +328,9 @@ status that arrived.
 Frame start is applied in the core in one cycle, together with the configuration of the same
 transfer. It clears the sequencer counts and waits, the seam row state and held seam writes, the
 errors, and in every column the left-context copies and seam closes (``seq_frame_start``). Software
-gives it with the columns idle or disabled.
+gives it, and writes ``CTRL`` or ``WIDTHn``, only while every column is idle or disabled. A row
+write beat has no response, so a column is idle once no request is offered at its ports, every read
+has been answered, and a read accepted after its last row write beat has been answered.
 
 Sequencer
 ~~~~~~~~~
@@ -320,8 +339,8 @@ The top counts the superblock rows that each column has done (its ``seq_row_done
 waiting column gets ``seq_go`` once its count is at most that of each enabled neighbour. So no
 column's context port accepts a request of superblock row r+1 before every enabled neighbour has
 finished row r. A disabled column is not counted. A neighbour that is enabled later is compared
-from then on. A count stops at 255 rather than wrapping, which is more than the superblock rows of a
-frame.
+from then on, with the count it has then, since a count is kept while its column is disabled. A
+count stops at 255 rather than wrapping, which is more than the superblock rows of a frame.
 
 Seam buffers
 ~~~~~~~~~~~~
@@ -340,17 +359,20 @@ order per SRAM is:
   row r;
 * the reader's row r is held (``seam_*_rd_open`` low) until the writer's end of row r has been
   written to the SRAM;
-* the two conditions are exclusive, so one side can always go on.
+* the two conditions never hold together.
 
-A read sees every write of the row. A seam write is taken and written to the SRAM in the cycle it is
-offered. A seam read is served ahead of a seam write in the same cycle, and the write then waits in a
-one-word holding register, which the row order above never needs.
-``seam_*_rd_open`` is low for at least one cycle after each read with ``rd_last``.
+With the usage rule of the row write port kept, no chain of waits between columns can form.
+
+A read sees every write of the row. A seam write is taken and written to the SRAM in the cycle it
+is offered. A seam read is served ahead of a seam write in the same cycle, and the write then waits
+in a one-word holding register, which the row order above never needs. ``seam_*_rd_open`` is low
+for at least one cycle after each read with ``rd_last``.
 
 Missing and disabled neighbours. Column 0 has no west neighbour and column 3 no east neighbour, and
 a disabled column counts as missing for its neighbours. Writes towards a missing neighbour are taken
 and dropped, reads return zero, both raise the column's seam error bit, and the side's
-``seam_*_rd_open`` stays high but for the one-cycle low after each ``rd_last``.
+``seam_*_rd_open`` stays high but for the one-cycle low after each ``rd_last``. A last seam write or
+read towards a disabled neighbour leaves the row state of that seam SRAM as it is.
 
 Clocks and resets
 -----------------
@@ -361,7 +383,7 @@ by a four-phase request and acknowledge handshake with two-flop synchronizers an
 =============== ============================= ==================================================
 Reset           Minimum length                What it does alone
 =============== ============================= ==================================================
-``core_rst_n``  8 ``core_clk`` cycles         Resets every core register: all columns disabled,
+``core_rst_n``  16 ``core_clk`` cycles        Resets every core register: all columns disabled,
                                               context bank write-back and gather entries empty,
                                               left copies zero, seam and sequencer state clear.
                                               SRAM contents are kept. When the APB side sees the
@@ -375,14 +397,21 @@ Reset           Minimum length                What it does alone
                                               transfer arrives.
 =============== ============================= ==================================================
 
-The lengths cover the two-flop synchronizer and the two pipeline stages of the top's reset, the
-partition's own reset register, and a handshake in any phase. A core port can still accept in the
-first five ``core_clk`` cycles after ``core_rst_n`` falls, while the reset travels to it, and is
-low from the sixth. After ``core_rst_n`` rises no port is ready for at least five cycles, and then
-only once a configuration transfer has enabled its column. ``STATUS`` bit 1 is defined only for
-transfers caused by register writes. While a reset is asserted, and until
-the configuration arrives after it, no port of the block is ready. An SRAM holds its contents
-through a reset, but the data of a row that was in a gather entry at the reset is lost.
+The lengths cover the synchronizers, the two pipeline stages of the top's core reset, the
+partition's own reset register, and a handshake in any phase. The core reset is the longer so that,
+when both resets fall together at power-up, the core's configuration receiver leaves reset only
+after it has seen the request of the APB side low (Pinnacle-CTX specification, Clocks and resets).
+
+A core port can still accept in the first five ``core_clk`` cycles after ``core_rst_n`` falls
+(counting from the first ``core_clk`` rising edge at which the pin is low), while the reset travels
+to it, and is low from the sixth. While ``core_rst_n`` is asserted no core port is ready, and after
+it rises none is ready for at least five cycles, and then only once a configuration transfer has
+enabled its column. ``STATUS`` bit 1 is defined only for transfers caused by register writes.
+
+An SRAM holds its contents through a reset. The samples written to a pixel buffer up to a beat
+with ``rw_last`` to that buffer are in the SRAM, and so kept through a core reset, once 64
+cycles without beats or reads of that pixel buffer have followed the beat and the top has held no
+seam word of the column in that time. Samples still in a gather entry at the reset are lost.
 
 In ``test_mode`` the reset synchronizers are bypassed and ``scan_en`` opens every clock gate.
 
@@ -406,8 +435,9 @@ restoration read, seam word            ``lr_rsp_valid`` with the seam word      
 row write beat, idle port              the beat is accepted in the cycle it is offered  0           smoke
 row write beat, then a read of it      data of the read offered in cycle 1 (CDEF row 1  6           smoke
                                        and stripe row 2)
-seam write, last word of a row         data of the neighbour's seam read of that row,   8           smoke
-                                       accepted earlier and waiting
+seam write, last word of a row         data of the neighbour's seam read of that row,   8 or 9      smoke (first row)
+                                       accepted earlier and waiting: 8 on the first row
+                                       after a frame start or reset, 9 on later rows
 APB read or write                      ``apb_pready`` high, setup phase in cycle 0      1           all
 APB, after ``apb_presetn`` rises       first access completes                           3           reset_apb
 core ports, after ``core_rst_n`` alone first transfer accepted                          45 to 50    reset_core
@@ -417,10 +447,11 @@ Reads
 ~~~~~
 
 The read counts hold for a read that finds no older read of its port outstanding and whose response
-ready stays high. The bench checks every such read in every run. A row read also waits for the beats
-of its column accepted before it to enter the gather buffer, so the bench counts a row read only when
-no beat was accepted in the 16 cycles before it. A seam read is counted on an open side whose row was
-ended by its writer at least 16 cycles before, with nothing queued at the writer's row write port.
+ready stays high. The bench checks every such read in every run. A row read also waits for every
+beat of its column accepted before it to leave the row write input stage, so its count also needs
+no beat accepted in the 16 cycles before it and no seam word of its column held by the top. A seam
+read is counted on an open side whose row was ended by its writer at least 16 cycles before, with
+nothing queued at the writer's row write port.
 
 Row writes
 ~~~~~~~~~~
@@ -442,12 +473,16 @@ of a seam read of that row which the neighbour has already had accepted:
 
 * the word leaves the writer's partition in cycle 2 and is written to the seam SRAM in that cycle;
 * ``seam_*_rd_open`` rises in cycle 3;
-* the reader's partition registers it and issues the waiting read in cycle 4;
-* the read is driven to the top in cycle 5, and its data is at the reader's pins in cycle 8.
+* the reader's partition registers it in cycle 4. On the first seam row after a frame start or a
+  reset the reader's side is open inside the partition, and the waiting read issues in cycle 4. On
+  a later row the side was closed by the reader's last read of the previous row, and the partition
+  opens it one cycle after it has seen ``seam_*_rd_open`` low and then high, so the read issues in
+  cycle 5;
+* the read is driven to the top in the next cycle, and its data is at the reader's pins four cycles
+  after it issued, in cycle 8 on the first row and in cycle 9 on a later row.
 
-This needs the reader's side open inside its partition (after a frame start, or once it has seen
-``seam_*_rd_open`` low and then high), the read at the head of its port, and an idle seam write
-register at the writer.
+This needs the read at the head of its port and an idle seam write register at the writer. The
+bench measures the first row after a frame start.
 
 APB accesses
 ~~~~~~~~~~~~
@@ -479,7 +514,7 @@ Cycle 0 is the cycle in which the reset pin rises.
 A core reset that meets a configuration transfer, and both resets together, are tested for their
 outcome but not counted, because the handshake's guard times then add to the count.
 
-We measured these counts with the bench of commit 8d4ceda, in the function checks of both levels
+We measured these counts with the bench of commit b07e4f0, in the function checks of both levels
 (``signoff run`` with ``--only lock,design,bench,mutants,coverage``), which passed. The bench reports
 them as figures:
 
@@ -494,9 +529,10 @@ Figure                                                Value
 ``bench_seam_write_to_read_cycles``                   8
 ``bench_apb_access_cycles``                           1
 ``bench_apb_reset_first_access_cycles``               3
-``bench_core_reset_first_accept_min_cycles``          45
+``bench_core_reset_first_accept_min_cycles``          47
 ``bench_core_reset_first_accept_max_cycles``          49
 ===================================================== =====
 
 The core reset count comes from ``+test=reset_core +seed=8``. The same run with seeds 1 to 26, which
-move the phase of ``apb_pclk``, gave every count from 45 to 50.
+move the phase of ``apb_pclk``, gave every count from 45 to 50 with the bench of commit 8d4ceda,
+whose core resets were 8 cycles long.

@@ -163,11 +163,22 @@ second stage is a separate register in each region of the band (configuration, s
 pair, each partition and each edge of the row), because one reset net across the 630 um band does
 not settle within a cycle. Frame start, the enables and the widths likewise reach the sequencer, each
 seam pair and each partition through a register of their own, so every load sees a transfer one
-cycle after ``core_config`` takes it, and all loads in the same cycle. The
-minimum reset length is 8 cycles of the reset's own clock. That covers a cycle lost in the
-synchronizer, the two pipeline stages, the partition's reset register, and a handshake caught in
-any phase (its request, acknowledge and state flops clear in one cycle of reset). In ``test_mode``
-the synchronizers are bypassed.
+cycle after ``core_config`` takes it, and all loads in the same cycle.
+
+The minimum length of ``apb_presetn`` is 8 ``apb_pclk`` cycles and that of ``core_rst_n`` 16
+``core_clk`` cycles. Eight cycles cover a cycle lost in the synchronizer, the two pipeline stages,
+the partition's reset register, and a handshake caught in any phase (its request, acknowledge and
+state flops clear in one cycle of reset). The core reset needs more when both resets fall together
+at power-up from a random state, because the core's configuration receiver captures the held word
+in its first cycle out of reset whenever its synchronized request is high. The request flop of the
+APB side takes its reset on the third ``apb_pclk`` edge after ``apb_presetn`` falls (two
+synchronizer flops, then the flop), up to 15 ns after the fall, and the core's two-flop
+synchronizer sees it low about 18 ns after the fall. The core reset reaches the receiver after four
+``core_clk`` edges (two synchronizer flops, the pipeline stage and the stage of its region), so with
+16 cycles the receiver leaves reset about 21 ns after the fall, once the request has been seen low.
+A shorter core reset lets the receiver take a random word and enable columns under a configuration
+that was never written, until the default transfer arrives. In ``test_mode`` the synchronizers are
+bypassed.
 
 Test
 ----
@@ -507,3 +518,16 @@ side of an SRAM. The detailed route and the ECO's repair left it at -35.6 ps.
   left-context request accepted in the pulse's own cycle can tell, and the interface document
   states what it then sees. The ``+test=ctx`` run checks a read and an update in that cycle and a
   read in the next, and ``+test=frame_overlap`` runs that part alone.
+
+A fifth change answers a deadlock that the bench showed between two neighbouring columns that keep
+the usage rule (VF4 in the design review, and the run record of the seam deadlock and power-up
+configuration). A row write beat waits for the restoration row reads accepted before it, and a row
+read accepted behind a seam read waits until the seam read's side opens, so a column's own seam
+word behind the beat never reached the neighbour that would open that side.
+
+* The restoration port holds ``lr_req_ready`` low while the read at the head of its input stage is
+  a seam read whose side is closed. The condition comes from the head's registers and the side
+  state inside the partition, so no read is accepted behind a waiting seam read.
+
+No port latency changed (bench). A seam read on an open side issues in the cycle it reaches the
+head, so the port still accepts a read in that cycle.

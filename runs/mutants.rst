@@ -118,7 +118,18 @@ tile_column dcd00f4   26 of 30                     18 of 20                     
 tile_column afc66b7   29 of 30 (2 proved equal)    19 of 20 (1 proved equal)    5; 104
 pinnacle_ctx dcd00f4  29 of 30                     18 of 20                     27; 92, 107
 pinnacle_ctx afc66b7  29 of 30                     20 of 20 (2 proved equal)    27
+tile_column 5db9738   28 of 30 (2 proved equal)    19 of 20 (1 proved equal)    5, 29; 105
+pinnacle_ctx 5db9738  29 of 30                     20 of 20 (2 proved equal)    27
 ===================== ============================ ============================ =======================
+
+The 5db9738 draw ran with the bench of the seam deadlock and power-up record
+(runs/seam_deadlock_powerup.rst). Its survivors 5, 105 and 27 are the ones above. Survivor 29 is
+new:
+
+* 29 (``read_path.sv:158``, the reset value of ``u_lr_read.tail_ordered`` inverted). The flag is
+  written with 0 in every cycle that loads the tail, and it reaches the head only when a valid tail
+  moves there, so its value from reset is never used. The tool's equivalence step did not settle
+  it, and no port can show it, by reading of the RTL.
 
 At afc66b7 the survivors are the release's: 5 and 104 are the earlier 5 and 105, and 27 at the top
 is the earlier 26, with the reasons given above. The other survivors of the dcd00f4 draw change

@@ -120,7 +120,7 @@ is an estimate.
 | Restoration accesses per 1,000 cycles | >= 1000 | 1470 | bench `+test=workload` |
 | Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload` |
 | Context / CDEF / restoration read latency (cycles) | <= 5 (plan 4 / 5 / 5) | 4 / 5 / 5 (seam words 5) | bench, every run |
-| Other port counts (cycles): write to read, seam write to a waiting read, APB access, first APB access after its reset, first core acceptance after a core reset | 6, 8, 1, 3, 45 to 50 (interface document, Port latency) | 6, 8, 1, 3, 45 to 49 | bench; runs/signoff.csv |
+| Other port counts (cycles): write to read, seam write to a waiting read, APB access, first APB access after its reset, first core acceptance after a core reset | 6, 8 (first seam row after a frame start; 9 for later rows), 1, 3, 45 to 50 (interface document, Port latency) | 6, 8 (first seam row only), 1, 3, 45 to 49 | bench; runs/signoff.csv |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 29 / 19, pinnacle_ctx 29 / 20 (survivor 27; runs/mutants.rst) | run 49, sign-off `mutants` |
 | Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | run 49, sign-off `coverage` |
 | Partition cells (synthesis) | plan 52,000 (size check to 78,000; statement estimate 26,000) | 50,713 | run 49, sign-off `size` |
@@ -196,8 +196,9 @@ Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Known weaknesses
 
-- Neighbouring columns can deadlock through the seam SRAMs unless the tile engines keep the usage
-  rule of the design review's VF2. The design does not prevent it.
+- Neighbouring columns can deadlock through the seam SRAMs if the tile engines break the usage rule
+  of the design review's VF2, which the design does not check. With the rule kept, no chain of waits
+  between columns can form.
 - A row read right after its own column's row-write beats can take 7 to 20 cycles while the beats
   wait for gather entries. Three or four rows written in turn at unaligned positions took 313
   cycles for 40 beats. The interface allows both.
