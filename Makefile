@@ -103,7 +103,7 @@ place-$(1): $$($(1)_DIR)/reports/3_place_summary.txt
 
 check-floorplan-$(1): $$($(1)_RESULTS)/3_place.odb
 	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
-	  CHECK_ODB=$(PROJECT)/$$($(1)_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=check_floorplan)
+	  CHECK_ODB=$(PROJECT)/$$($(1)_RESULTS)/3_place.odb CHECK_STAGE=place RUN_LOG_NAME_STEM=check_floorplan)
 endef
 
 # BACK END
@@ -255,7 +255,8 @@ clock-report-tile_column clock-report-pinnacle_ctx: clock-report-%:
 
 check-floorplan-final-tile_column check-floorplan-final-pinnacle_ctx: check-floorplan-final-%:
 	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
-	  CHECK_ODB=$(PROJECT)/$($*_RESULTS)/$(FINAL_STAGE).odb RUN_LOG_NAME_STEM=check_floorplan_final,$(CHECK_CORES))
+	  CHECK_ODB=$(PROJECT)/$($*_RESULTS)/$(FINAL_STAGE).odb CHECK_STAGE=final \
+	  RUN_LOG_NAME_STEM=check_floorplan_final,$(CHECK_CORES))
 
 # Bump feed points for the top's static drop, from its grid. The committed copy in the top's
 # sign-off configuration must equal the generated one.
@@ -276,8 +277,9 @@ scan-shift-pinnacle_ctx: $(KIT)/.ready $(tile_column_RESULTS)/$(FINAL_STAGE).odb
 # CHECKS
 # No input that the build makes or reads may name the withdrawn shape: the run-time kit, the RTL,
 # the flow settings of both levels as written and as the flow expands them, the netlists, layouts
-# and abstracts. CI (PARTITION_VIEW_STAGE=3_place) has built both levels through synthesis and the
-# partition's placed views, and every other run also has the final databases and the hand-off.
+# and abstracts. CI (PARTITION_VIEW_STAGE=3_place) has built the partition through placement with
+# its placed views and the top through its floorplan, and every other run also has the final
+# databases and the hand-off.
 LEVELS := tile_column pinnacle_ctx
 MACRO_CHECK_INPUTS := $(addprefix $(KIT)/,lef lib gds) $(RTL) flow/rtl.mk $(wildcard flow/*/*.mk) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/objects/vars.sh $($(level)_RESULTS)/1_synth.v) \
@@ -299,7 +301,8 @@ check-floorplan: check-floorplan-tile_column check-floorplan-pinnacle_ctx
 SIGNOFF_JOBS := 4
 CI := $(BUILD)/ci
 
-.PHONY: ci bench function-tile_column function-pinnacle_ctx early-tile_column early-pinnacle_ctx xcheck
+.PHONY: ci bench function-tile_column function-pinnacle_ctx early-tile_column early-pinnacle_ctx xcheck \
+  check-floorplan-early-pinnacle_ctx
 
 bench:
 	signoff run signoff/pinnacle_ctx.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/bench
@@ -317,18 +320,26 @@ early-pinnacle_ctx: $(pinnacle_ctx_RESULTS)/1_synth.odb
 	signoff run signoff/pinnacle_ctx.toml --early $(pinnacle_ctx_RESULTS)/1_synth.v -j $(SIGNOFF_JOBS) \
 	  --out $(CI)/pinnacle_ctx_early
 
+# The top's floorplan (outline, partitions, seam SRAMs, taps and grid) against the keep-out, the
+# channels and the macro rules. CI builds it on the placed partition's views, which carry the
+# partition's outline and pins.
+check-floorplan-early-pinnacle_ctx: $(pinnacle_ctx_RESULTS)/2_floorplan.odb
+	$(call orfs,pinnacle_ctx,run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
+	  CHECK_ODB=$(PROJECT)/$< CHECK_STAGE=floorplan RUN_LOG_NAME_STEM=check_floorplan_early)
+
 xcheck:
 	bash tb/xcheck.sh
 
 # The test command: function checks of both levels beside the partition's flow through global
-# placement, then the early constraint checks and the floorplan check.
+# placement, then the early constraint checks, the partition's floorplan check and the top's
+# floorplan check.
 ci:
 	$(MAKE) --no-print-directory -j 3 function-tile_column function-pinnacle_ctx ci-flow
 
 .PHONY: ci-flow
 ci-flow: xcheck
 	$(MAKE) --no-print-directory early-tile_column check-floorplan-tile_column
-	$(MAKE) --no-print-directory early-pinnacle_ctx PARTITION_VIEW_STAGE=3_place
+	$(MAKE) --no-print-directory early-pinnacle_ctx check-floorplan-early-pinnacle_ctx PARTITION_VIEW_STAGE=3_place
 	$(MAKE) --no-print-directory check-macros PARTITION_VIEW_STAGE=3_place
 	$(MAKE) --no-print-directory memory-map-test
 

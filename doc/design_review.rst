@@ -92,7 +92,8 @@ First review
      - The top's M7 to M9 straps cross the north-east keep-out, which admits no wire.
      - medium
      - No grid layer enters the keep-out and no bump lies in it.
-     - The floorplan check in CI, which fails on any shape of the block in the keep-out.
+     - ``check-floorplan-early-pinnacle_ctx`` in CI fails on any cell, row or grid shape of the
+       top's floorplan in the keep-out. The final check adds the signal wires.
    * - DR10
      - A context output that uses its whole partition budget leaves too little for the top's port
        buffer, so the flat path needs up to 1,000 ps against 970.

@@ -1,11 +1,29 @@
-# Run through the flow's 'run' target: CHECK_ODB names the database, and the flow's settings come
-# from its environment. Every failed item is printed, and the run exits 1 if there is any.
+# Run through the flow's 'run' target: CHECK_ODB names the database, CHECK_STAGE the flow stage
+# that wrote it, and the flow's settings come from its environment. Every failed item is printed,
+# and the run exits 1 if there is any.
 set failures 0
 proc report {ok item detail} {
   if {!$ok} {
     incr ::failures
   }
   puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $item $detail]
+}
+
+# STAGE
+# Pins are placed and chains stitched in the placement stage, and signal wires are drawn in
+# routing. An item that needs a later stage than the database's is printed as not checked.
+set ::stages {floorplan place final}
+set ::stage $::env(CHECK_STAGE)
+if {$::stage ni $::stages} {
+  error "check_floorplan: CHECK_STAGE $::stage is none of $::stages"
+}
+set ::skipped 0
+proc reached {stage} {
+  return [expr {[lsearch $::stages $::stage] >= [lsearch $::stages $stage]}]
+}
+proc skip {item detail} {
+  incr ::skipped
+  puts [format "%-4s %-28s %s" -- $item "not checked at $::stage, $detail"]
 }
 
 read_db $::env(CHECK_ODB)
@@ -69,21 +87,25 @@ report [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] routing:top_layer \
 report [expr {$::env(MIN_ROUTING_LAYER) eq "M2"}] routing:bottom_layer \
   "MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER), M1 carries the rails only"
 
-set high_pins {}
-foreach bterm [$::block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {[layer_number $layer] > [layer_number $top_layer] || [layer_number $layer] < 2} {
-        lappend high_pins "[$bterm getName] ($layer)"
+if {[reached place]} {
+  set high_pins {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {[layer_number $layer] > [layer_number $top_layer] || [layer_number $layer] < 2} {
+          lappend high_pins "[$bterm getName] ($layer)"
+        }
       }
     }
   }
+  report [expr {![llength $high_pins]}] routing:pin_layers "[llength $high_pins] signal pins outside M2 to $top_layer [lrange $high_pins 0 4]"
+} else {
+  skip routing:pin_layers "pins are placed in the placement stage"
 }
-report [expr {![llength $high_pins]}] routing:pin_layers "[llength $high_pins] signal pins outside M2 to $top_layer [lrange $high_pins 0 4]"
 
 # The routed shapes of a net as {layer xMin yMin xMax yMax}, with the layer empty for a via.
 set ::wire_paths [odb::dbWirePathItr]
@@ -110,19 +132,30 @@ proc wire_shapes {net} {
 # a supply layer of its own keeps its grid under its top layer too.
 set supply_layer $top_layer
 regexp {top_supply_layer\s*=\s*"(M[0-9]+)"} $limits -> supply_layer
-set outside_wires {}
-foreach net [$::block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach shape [wire_shapes $net] {
-    set layer [lindex $shape 0]
-    if {$layer ne "" && ([layer_number $layer] > [layer_number $top_layer] || [layer_number $layer] < 2)} {
-      dict incr outside_wires $layer
+# A final database without a routed net fails rather than passes.
+if {[reached final]} {
+  set outside_wires {}
+  set routed_nets 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set shapes [wire_shapes $net]
+    if {[llength $shapes]} {
+      incr routed_nets
+    }
+    foreach shape $shapes {
+      set layer [lindex $shape 0]
+      if {$layer ne "" && ([layer_number $layer] > [layer_number $top_layer] || [layer_number $layer] < 2)} {
+        dict incr outside_wires $layer
+      }
     }
   }
+  report [expr {$routed_nets > 0 && ![dict size $outside_wires]}] routing:wires \
+    "signal wire shapes outside M2 to $top_layer on $routed_nets routed nets: [expr {[dict size $outside_wires] ? $outside_wires : 0}]"
+} else {
+  skip routing:wires "no signal wire before routing"
 }
-report [expr {![dict size $outside_wires]}] routing:wires "signal wire shapes outside M2 to $top_layer: [expr {[dict size $outside_wires] ? $outside_wires : 0}]"
 
 set high_grid {}
 foreach net [$::block getNets] {
@@ -427,5 +460,5 @@ proc check_chains {inputs {balanced 1}} {
 # LEVEL
 source $::env(PROJECT_DIR)/scripts/check_floorplan_$design.tcl
 
-puts "check_floorplan: $design, $::failures failed"
+puts "check_floorplan: $design at $::stage, $::skipped not checked, $::failures failed"
 exit [expr {$::failures ? 1 : 0}]

@@ -32,7 +32,12 @@ lassign $keepout keep_lx keep_ly keep_ux keep_uy
 
 set inside {}
 set east_logic {}
+set placed 0
 foreach inst [$::block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  incr placed
   set box [$inst getBBox]
   if {[overlaps {*}$keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
     lappend inside [$inst getName]
@@ -42,7 +47,7 @@ foreach inst [$::block getInsts] {
     lappend east_logic [$inst getName]
   }
 }
-report [expr {![llength $inside]}] keepout:instances "[llength $inside] instances [lrange $inside 0 3]"
+report [expr {![llength $inside]}] keepout:instances "[llength $inside] of $placed placed instances [lrange $inside 0 3]"
 report [expr {![llength $east_logic]}] keepout:east_sixth "[llength $east_logic] cells other than taps, decap and fill [lrange $east_logic 0 3]"
 
 set rows 0
@@ -63,13 +68,22 @@ foreach net [$::block getNets] {
       }
     }
   }
-  foreach shape [wire_shapes $net] {
-    if {[overlaps {*}$keepout {*}[lrange $shape 1 4]]} {
-      incr shapes
+}
+report [expr {$shapes == 0}] keepout:grid "$shapes grid strap and via shapes"
+
+if {[reached final]} {
+  set shapes 0
+  foreach net [$::block getNets] {
+    foreach shape [wire_shapes $net] {
+      if {[overlaps {*}$keepout {*}[lrange $shape 1 4]]} {
+        incr shapes
+      }
     }
   }
+  report [expr {$shapes == 0}] keepout:wires "$shapes signal wire and via shapes"
+} else {
+  skip keepout:wires "no signal wire before routing"
 }
-report [expr {$shapes == 0}] keepout:wires "$shapes wire, via and grid shapes"
 
 # SEAM BUFFERS
 # Each pair above its channel, the west macro with its pins east and the east one with its
@@ -94,6 +108,12 @@ for {set boundary 0} {$boundary < 3} {incr boundary} {
 # PINS
 # Each column's ports straight below its partition's pins, its scan pins above it, the rest on
 # the west edge in the band.
+if {![reached place]} {
+  skip pins "pins are placed in the placement stage"
+  skip scan "chains are stitched in the placement stage"
+  return
+}
+
 proc pin_centre {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
