@@ -171,8 +171,9 @@ Second review
 Found in verification
 ---------------------
 
-These faults were shown in verification against the specification and the RTL. Each changed the
-specification, so each was reviewed like the rows above.
+These faults were shown in verification against the specification and the RTL, and VF6 in the
+review of VF4 and VF5. Each changed the specification, so VF1 to VF5 were reviewed like the rows
+above. VF6's rule was checked only by the review's own model.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,16 @@ specification, so each was reviewed like the rows above.
      - The minimum length of ``core_rst_n`` is 16 ``core_clk`` cycles, so the receiver leaves reset
        only after it has seen the request low.
      - The four-state check, power-up case, and a bench power-up run.
+   * - VF6
+     - Found in the review of VF4. Columns 0 and 1 enabled, first row after a frame start. Each
+       column reads its real side's row 0 to its last read and then offers the first real-side
+       seam read of row 1, ahead of its last seam read of row 0 towards the missing side. The row 1
+       read waits for its side and holds the port, so the missing-side read is never accepted, the
+       usage rule keeps each column's row 1 seam writes back, and neither side opens. With two or
+       more reads behind a waiting seam read the design stopped in the same way before VF4, since
+       its input stage holds two reads.
+     - medium
+     - Usage rule: a column ends its seam reads of a row on both sides before it offers a seam read
+       of the next row.
+     - ``+test=seam_random`` keeps the rule. The review's model (two columns, two rows, one word a
+       row, kept outside the repository) found no deadlock with it.

@@ -212,7 +212,7 @@ its reset and the core's synchronizer has seen it low.
 
 * A core port can still accept a transfer in the first five ``core_clk`` cycles after
   ``core_rst_n`` falls (counting from the first ``core_clk`` rising edge at which the pin is low),
-  and is not ready from the sixth.
+  and is not ready from the sixth. A fall within the synchronizer's setup window can add one cycle.
 * After ``core_rst_n`` rises no core port is ready for at least five cycles, and then only once a
   configuration transfer has enabled its column.
 * ``apb_pready`` is low while the register file is in reset. An access whose setup phase fell in
@@ -321,6 +321,10 @@ These rules are not enforced by the block. A tile engine that breaks them can st
   on each side has been accepted. Without this rule a column can offer the seam writes of the next
   row ahead of a row write that one of its own restoration row reads waits for, and two
   neighbouring columns doing so hold each other for ever (VF2 in the design review).
+* A column also ends its restoration seam reads of a superblock row, on both sides, before it offers
+  a seam read of the next superblock row. The restoration port takes no read while a seam read
+  waits for its side, so a seam read of the next row on one side would hold back the last read of
+  the row on the other side, and with it the column's next seam writes (VF6 in the design review).
 * A column marks the last seam word of each superblock row with ``rw_last`` and its last seam read
   with ``lr_req_last``, once per side and row, even towards a missing or disabled neighbour.
 * Configuration changes and frame starts are made with the columns idle. A row write beat has no
@@ -423,9 +427,10 @@ Known weaknesses
   0.4% (run 32). The top misses hold by 13.5 ps at FF on 19 inputs that pass one buffer into a
   partition, and output setup by 2.0 ps at SS on three scan outputs (run 36). Flat timing reads
   -78.1 ps of setup at SS and -20.5 ps of hold at FF (run 36).
-* Neighbouring columns can deadlock through the seam SRAMs if the tile engines break the first
-  usage rule above, which the block does not check. With the rule kept, no chain of waits between
-  columns can form.
+* Neighbouring columns can deadlock through the seam SRAMs if the tile engines break the first two
+  usage rules above, which the block does not check. Freedom from deadlock with the rules kept rests
+  on the interface document's argument, the bench's random frames and a small model of the review,
+  not on a proof at the block's size.
 * A row read right after its own column's row-write beats can take 7 to 20 cycles while the beats
   wait for gather entries. Three or four rows written in turn at unaligned positions took 313
   cycles for 40 beats. The interface allows both.

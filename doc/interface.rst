@@ -127,17 +127,22 @@ A seam beat (row 12 or 13) is passed to the top in order with the pixel beats. A
 in the partition's seam write register for ``seam_*_wr_ready``, and a second seam beat to the same
 side waits behind it in the input stage, which holds every later beat.
 
-Usage rule. Each column ends its restoration seam reads of a superblock row, on both sides, before
-it offers the seam writes of the next superblock row. It has ended them once its last seam read of
-the row on each side (the one with ``lr_req_last``) has been accepted. The rule is needed because a
+Usage rules. Each column ends its restoration seam reads of a superblock row, on both sides, before
+it offers the seam writes or the seam reads of the next superblock row. It has ended them once its
+last seam read of the row on each side (the one with ``lr_req_last``) has been accepted.
+
+The rule for seam writes is needed because a
 restoration row read waits for every beat accepted before it, a seam beat included, and the seam
 reads behind the row read wait too. A column could otherwise offer the seam writes of row r+1 ahead
 of a row write that one of its own restoration row reads of row r waits for. Those seam writes wait
 for the neighbour's seam reads of row r, the row write and the row read wait behind them, and the
 column's own seam reads of row r wait behind the row read, so two neighbouring columns doing this
-hold each other for ever. No other chain of waits through the seam SRAMs arises, because a beat
-waits only for the row reads of its own pixel buffer accepted in its cycle or earlier, and no read
-is accepted behind a seam read that waits for its side.
+hold each other for ever. The rule for seam reads is needed because no read is accepted behind a
+seam read that waits for its side. A column whose seam read of row r+1 on one side waited at the
+head of its input stage would otherwise have its last seam read of row r on the other side refused,
+so it could not offer the seam writes of row r+1 that its neighbour waits for. With both rules kept
+no other chain of waits through the seam SRAMs arises, because a beat waits only for the row reads
+of its own pixel buffer accepted in its cycle or earlier, and no read waits behind a seam read.
 
 Throughput. With beats offered every cycle and no read, one beat is accepted every cycle for beats
 that continue one row, or two rows in turn, in increasing x, once the first word of each row has
@@ -404,9 +409,10 @@ after it has seen the request of the APB side low (Pinnacle-CTX specification, C
 
 A core port can still accept in the first five ``core_clk`` cycles after ``core_rst_n`` falls
 (counting from the first ``core_clk`` rising edge at which the pin is low), while the reset travels
-to it, and is low from the sixth. While ``core_rst_n`` is asserted no core port is ready, and after
-it rises none is ready for at least five cycles, and then only once a configuration transfer has
-enabled its column. ``STATUS`` bit 1 is defined only for transfers caused by register writes.
+to it, and is low from the sixth. A fall that meets the synchronizer's first flop within its
+setup window can add one cycle. From then on, while ``core_rst_n`` is asserted, no core port is
+ready, and after it rises none is ready for at least five cycles, and then only once a
+configuration transfer has enabled its column. ``STATUS`` bit 1 is defined only for transfers caused by register writes.
 
 An SRAM holds its contents through a reset. The samples written to a pixel buffer up to a beat
 with ``rw_last`` to that buffer are in the SRAM, and so kept through a core reset, once 64

@@ -175,7 +175,7 @@ APB side takes its reset on the third ``apb_pclk`` edge after ``apb_presetn`` fa
 synchronizer flops, then the flop), up to 15 ns after the fall, and the core's two-flop
 synchronizer sees it low about 18 ns after the fall. The core reset reaches the receiver after four
 ``core_clk`` edges (two synchronizer flops, the pipeline stage and the stage of its region), so with
-16 cycles the receiver leaves reset about 21 ns after the fall, once the request has been seen low.
+16 cycles the receiver leaves reset about 20 ns after the fall, once the request has been seen low.
 A shorter core reset lets the receiver take a random word and enable columns under a configuration
 that was never written, until the default transfer arrives. In ``test_mode`` the synchronizers are
 bypassed.

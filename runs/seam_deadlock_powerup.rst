@@ -55,6 +55,16 @@ Run                         f0a70a2 (before)             5db9738 and this bench 
 bench under sign-off        15 of 16 items               16 of 16 items
 =========================== ============================ ==============================
 
+The change was reviewed against the requirements and the updated documents alone, and the review
+found a case that the new hold stops (VF6). A column that offers the first seam read of row 1 on
+one side ahead of its last seam read of row 0 on the other side has that last read refused while
+the row 1 read waits, so the usage rule keeps its row 1 seam writes back and its neighbour waits
+for them. The same happened before the change with two or more reads behind a waiting seam read,
+since the input stage holds two. The usage rules now also ask that a column end its seam reads of
+a row on both sides before it offers a seam read of the next row. The review's exhaustive search
+of a small model (two columns, two rows, one word a row, kept outside the repository) found no
+deadlock with both rules, and larger sizes did not finish. ``seam_random`` keeps both rules.
+
 The old ``+test=seam`` passed on f0a70a2, because it keeps restoration row reads out of seam
 traffic and never holds the next row's seam writes behind a last seam read.
 
@@ -70,7 +80,7 @@ after the fall. So a request flop that powered up high was captured with the hel
 no reset, and columns ran under enables and widths that no transfer carried.
 
 Fix. The minimum length of ``core_rst_n`` is 16 ``core_clk`` cycles (derived in the specification,
-Clocks and resets), so the receiver leaves reset about 21 ns after the fall, after the request has
+Clocks and resets), so the receiver leaves reset about 20 ns after the fall, after the request has
 been seen low. The RTL is unchanged. Every bench run now powers up this way from a random start
 state (``+verilator+rand+reset+2``), and checks that no port is ready from the sixth cycle after the
 fall until ``CTRL`` is written. Every core reset of the bench is 16 cycles.
@@ -100,6 +110,9 @@ cycles.
 
 Left open
 ---------
+
+* Freedom from deadlock under the usage rules rests on the argument in the interface document, the
+  bench's random frames and the review's small model, not on a proof at the block's size.
 
 * The 16 cycles assume ``apb_pclk`` at its rated 5 ns from power-up. A slower APB clock at power-up
   needs a longer core reset, since the receiver still takes a request in its first cycle out of

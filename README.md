@@ -107,12 +107,34 @@ the last phase. It ended `signoff: 4 open, not signed off` with no item failed:
 | ECO stage runs a second hold pass without the repair's setup guard while hold misses | 76caba3 | hold left by the ECO (-25.6 ps at SS, `scan_in[0]`, run 47) | run 49: one buffer mended `scan_in[0]`; partition hold met at sign-off (+8.1 ps at FF), setup unchanged |
 | ECO stage holds the cells that its repair leaves alone while the placer legalizes the repair's cells | 270d216 | the ECO route's slow convergence (run 47: 6,620 violations after five iterations, stopped) | run 49: 627 cells changed, 3,040 nets routed again, 0 violations after 15 iterations |
 
+## Faults mended after run 53
+
+Two design faults were found after run 53, and both are mended (the design review's VF4 and VF5,
+`runs/seam_deadlock_powerup.rst`):
+
+- Seam deadlock (5db9738, RTL of the partition). Two neighbouring columns that kept the usage rule
+  could stop the block: each had a seam read of the other's row ahead of a stripe read, and a
+  stripe beat ahead of its own seam word. The restoration port now holds `lr_req_ready` low while
+  the seam read at the head of its input stage waits for its side, so no read is accepted behind
+  it. The bench's `seam_deadlock` and `seam_random` cases hang before the change and pass after it.
+- Power-up configuration (specification only). With both resets at 8 cycles from power-up, the
+  core's configuration receiver could take the APB side's request flop before that flop had taken
+  its reset, and run columns under a configuration that nobody wrote. The minimum length of
+  `core_rst_n` is now 16 `core_clk` cycles. Every bench run powers up that way from a random start
+  state, and the four-state check has the power-up case in both release orders.
+
+With the bench of b07e4f0 the function checks pass at both levels (`signoff run --only
+lock,design,bench,mutants,coverage`): mutants caught 28 of 30 and 19 of 20 in `tile_column`, 29 of
+30 and 20 of 20 in `pinnacle_ctx`, coverage unchanged. Port latencies and throughput are unchanged.
+
+**The layout figures in this README (runs 49 and 53) are of the RTL before 5db9738.** RUN55_STATUS
+
 ## Targets and measured results
 
-Figures are from run 49 (`make signoff` at 270d216, resumed at the partition's ECO stage) at SS
-(0.63 V, 100 C) with the 5% derates unless a row says otherwise; the release's figures (run 36)
-are in `doc/release_notes.rst`. The SRAMs' timing views are typical only, so every timing figure
-is an estimate.
+Layout figures are from run 49 (`make signoff` at 270d216, resumed at the partition's ECO stage,
+on the RTL before 5db9738) at SS (0.63 V, 100 C) with the 5% derates unless a row says otherwise.
+The release's figures (run 36) are in `doc/release_notes.rst`. The SRAMs' timing views are typical
+only, so every timing figure is an estimate.
 
 | Target | Limit | Measured | Run, source |
 | --- | --- | --- | --- |
@@ -120,9 +142,9 @@ is an estimate.
 | Restoration accesses per 1,000 cycles | >= 1000 | 1470 | bench `+test=workload` |
 | Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload` |
 | Context / CDEF / restoration read latency (cycles) | <= 5 (plan 4 / 5 / 5) | 4 / 5 / 5 (seam words 5) | bench, every run |
-| Other port counts (cycles): write to read, seam write to a waiting read, APB access, first APB access after its reset, first core acceptance after a core reset | 6, 8 (first seam row after a frame start; 9 for later rows), 1, 3, 45 to 50 (interface document, Port latency) | 6, 8 (first seam row only), 1, 3, 45 to 49 | bench; runs/signoff.csv |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 29 / 19, pinnacle_ctx 29 / 20 (survivor 27; runs/mutants.rst) | run 49, sign-off `mutants` |
-| Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | run 49, sign-off `coverage` |
+| Other port counts (cycles): write to read, seam write to a waiting read, APB access, first APB access after its reset, first core acceptance after a core reset | 6, 8 (first seam row after a frame start; 9 for later rows), 1, 3, 45 to 50 (interface document, Port latency) | 6, 8 (first seam row only), 1, 3, 47 to 49 | bench of b07e4f0 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 28 / 19, pinnacle_ctx 29 / 20 (survivors 5, 29, 105 and 27; runs/mutants.rst) | bench of b07e4f0, sign-off `mutants` |
+| Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | bench of b07e4f0, sign-off `coverage` |
 | Partition cells (synthesis) | plan 52,000 (size check to 78,000; statement estimate 26,000) | 50,713 | run 49, sign-off `size` |
 | Top cells, own logic | plan 4,000 (size check to 6,000; statement estimate 10,000) | 3,397 (3,677 with buffers and ties) | run 49, sign-off `size` |
 | Partition die / core | 38,000 um2 at most | 36,148 um2 (156.2 x 231.4 um) | run 49 |
@@ -196,9 +218,11 @@ Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Known weaknesses
 
-- Neighbouring columns can deadlock through the seam SRAMs if the tile engines break the usage rule
-  of the design review's VF2, which the design does not check. With the rule kept, no chain of waits
-  between columns can form.
+- Neighbouring columns can deadlock through the seam SRAMs if the tile engines break the usage
+  rules of the design review's VF2 and VF6 (a column ends its seam reads of a row on both sides
+  before it offers the next row's seam writes or seam reads), which the design does not check.
+  Freedom from deadlock with the rules kept rests on the interface document's argument, the bench's
+  random frames and a small model, not on a proof at the block's size.
 - A row read right after its own column's row-write beats can take 7 to 20 cycles while the beats
   wait for gather entries. Three or four rows written in turn at unaligned positions took 313
   cycles for 40 beats. The interface allows both.
@@ -251,7 +275,7 @@ Each miss stands in `signoff/pending` with its figure and cause.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the Icarus four-state run, the partition flow through placement, the early constraint checks of both levels, the floorplan and withdrawn-shape checks, and the memory map test |
+| `make ci` | the test command: function checks of both levels (design, bench, mutants, coverage), the Icarus four-state run, the partition flow through placement, the early constraint checks of both levels, the partition's floorplan check, the top through its floorplan on the placed partition's views with the top's floorplan check (keep-out cells, rows and grid shapes, outline, channels, macro rules), the withdrawn-shape check, and the memory map test |
 | `make kit` | the run-time ASAP7 platform under `build/kit`, without the withdrawn 256x128 shape |
 | `make place-LEVEL`, `make final-LEVEL` | a level through placement, or through routing, the ECO stage and the final report |
 | `make views-LEVEL` | the level's views from its final database under `build/LEVEL/abstract`: abstract LEF, Liberty at the slow, typical and fast corners (one session a corner, shift arcs under `test_mode` conditions), netlists with and without physical cells, and the SDC of each mode |
