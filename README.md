@@ -127,7 +127,15 @@ With the bench of b07e4f0 the function checks pass at both levels (`signoff run 
 lock,design,bench,mutants,coverage`): mutants caught 28 of 30 and 19 of 20 in `tile_column`, 29 of
 30 and 20 of 20 in `pinnacle_ctx`, coverage unchanged. Port latencies and throughput are unchanged.
 
-**The layout figures in this README (runs 49 and 53) are of the RTL before 5db9738.** RUN55_STATUS
+**The layout figures in this README (runs 49 and 53) are of the RTL before 5db9738.** Run 55 is `make signoff` on a clean clone of 5db9738 with an empty build folder, the
+first layout of the mended RTL. At this README's commit it had taken the partition through its
+detailed route and into its ECO stage: global route +36.6 ps of setup at SS (TNS 0) and +2.2 ps of
+hold at FF with 0 overflow, 55,466 cells and 52.04% utilization; detailed route 0 violations in 52
+minutes; extracted setup -17.8 ps at SS (TNS -0.15 ns) and hold +2.8 ps before the ECO, whose
+repair estimate reads +10.1 ps and +10.0 ps. Its detailed route was ended once by the kernel for
+lack of memory (signal 9) while a model run of the review shared the machine, and was restarted
+from its global route. Run 55 has not reached either level's sign-off, so no sign-off figure of the
+mended RTL exists yet (`runs/partition_route.rst`).
 
 ## Targets and measured results
 
