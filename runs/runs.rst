@@ -94,6 +94,10 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 55  tile_column  5db9738 (4)  clock tree  -12.2     -0.02      9.6        242       -        -         -        -         -     partition_route
 55  tile_column  5db9738 (4)  global rt.  +36.6     0.00       2.2        18        55,466   8,289     52.04    0         -     partition_route
 55  tile_column  5db9738 (4)  det. route  -17.8     -0.15      2.8        -         -        -         -        -         0     partition_route
+55  tile_column  5db9738 (4)  final       -3.1      -          4.7        26        55,865   8,361     52.25    0         0     partition_route
+55  tile_column  5db9738 (4)  sign-off    -3.1      -          4.7        286       55,865   8,361     52.25    0         0     partition_route
+55  pinnacle_ctx 5db9738      clock tree  +0.2      -          -2.5       -         -        -         -        -         -     top_route
+55  pinnacle_ctx 5db9738      global rt.  -         -          -          -         -        -         -        3,436     -     top_route
 49  pinnacle_ctx 270d216      global rt.  -83.7     -10.63     -20.1      -         8,828    1,121     70.3     0         -     top_route
 49  pinnacle_ctx 270d216      final       -90.1     -3.38      -5.4       28        9,042    1,166     70.32    0         0     top_route
 49  pinnacle_ctx 270d216      sign-off    -90.1     -3.39      -5.4       -         9,042    1,166     70.32    0         0     top_route

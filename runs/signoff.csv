@@ -38,15 +38,15 @@ tile_column,bench_lr_read_latency_cycles,5
 tile_column,bench_lr_seam_read_latency_cycles,5
 tile_column,bench_rw_to_read_cycles,6
 tile_column,bench_seam_write_to_read_cycles,8
-tile_column,cell_area_um2,8383.14
-tile_column,core_area_um2,35315.6
-tile_column,die_area_um2,36148.2
+tile_column,cell_area_um2,8360.76
+tile_column,core_area_um2,35398.8
+tile_column,die_area_um2,36232.6
 tile_column,excepted_endpoints,0
 tile_column,exceptions,4
-tile_column,hold_slack_ns,0.008083
+tile_column,hold_slack_ns,0.004651
 tile_column,period_ns,1
-tile_column,power_mw,95.8805
-tile_column,setup_slack_ns,-0.061289
-tile_column,synth_cells,50713
-tile_column,timed_endpoints,43056
-tile_column,wire_length_um,676213
+tile_column,power_mw,95.8733
+tile_column,setup_slack_ns,-0.003061
+tile_column,synth_cells,51595
+tile_column,timed_endpoints,43054
+tile_column,wire_length_um,679020

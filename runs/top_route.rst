@@ -542,3 +542,25 @@ through an HB4xp67 hold buffer at the root of its net (121.5 ps at SS), then thr
 buffers in series, each driving 8 to 12 of the SRAM's data-select loads along 110 um of the seam
 SRAM's pins (about 450 ps), and an AO21 to the pin. The hold buffer belongs on the branch that
 needed it and the select wants a tree, not a chain; neither is in the flow yet.
+
+Run 55: the top on the mended RTL's partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 55 (``make signoff`` on a clean clone of 5db9738) built the top on its own partition, whose
+abstract is 156.222 x 231.930 um, 0.5 um taller than run 49's, so the outline script made the die
+801.090 x 267.030 um. The tree met setup (+0.2 ps) with -2.5 ps of hold after its repair. The global
+route then stopped::
+
+   M2   1979100   146680   7.41%   5 / 0 / 1437
+   M3   2208213   100848   4.57%   0 / 5 / 1191
+   Total                           13 / 10 / 3436
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 414 congested gcells in its report, 380 lie between x = 50 and 100 um and y = 9 and 27 um,
+over the south end of ``u_col0`` where its context port pins are, each naming one or two of
+``col0_ctx_req_data`` and ``col0_ctx_rsp_data`` with a capacity of 0 (the partition's obstruction).
+The other columns, with the same abstract, show none. The flow stopped there, so the top's views,
+its sign-off run, flat timing and the macro check did not run, and the committed bump map (for run
+49's die) does not match the new die. We have not yet found why only ``u_col0``'s context pins
+overflow; the top's port strip and the placement of its port buffers at ``u_col0`` are the first
+things to read.

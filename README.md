@@ -127,20 +127,34 @@ With the bench of b07e4f0 the function checks pass at both levels (`signoff run 
 lock,design,bench,mutants,coverage`): mutants caught 28 of 30 and 19 of 20 in `tile_column`, 29 of
 30 and 20 of 20 in `pinnacle_ctx`, coverage unchanged. Port latencies and throughput are unchanged.
 
-**The layout figures in this README (runs 49 and 53) are of the RTL before 5db9738.** Run 55 is `make signoff` on a clean clone of 5db9738 with an empty build folder, the
-first layout of the mended RTL. At this README's commit it had taken the partition through its
-detailed route and into its ECO stage: global route +36.6 ps of setup at SS (TNS 0) and +2.2 ps of
-hold at FF with 0 overflow, 55,466 cells and 52.04% utilization; detailed route 0 violations in 52
-minutes; extracted setup -17.8 ps at SS (TNS -0.15 ns) and hold +2.8 ps before the ECO, whose
-repair estimate reads +10.1 ps and +10.0 ps. Its detailed route was ended once by the kernel for
-lack of memory (signal 9) while a model run of the review shared the machine, and was restarted
-from its global route. Run 55 has not reached either level's sign-off, so no sign-off figure of the
-mended RTL exists yet (`runs/partition_route.rst`).
+Run 55 is `make signoff` on a clean clone of 5db9738 with an empty build folder, the first layout
+of the mended RTL (`runs/partition_route.rst`, `runs/top_route.rst`):
+
+- `tile_column`: SIGNOFF FAIL, 24 checks passed; open `slack` (setup -3.1 ps at SS in `func` on one
+  of 20,855 endpoints, a gather entry's mask into a CDEF SRAM's write data; met at TT and FF and in
+  `shift`) and `clocks` (clock-pin slew at typical 84.4 ps on 22 pins of left-context gate groups);
+  failed `electrical` only because its pending row had nothing left under it (slew, capacitance
+  and fanout pass, and the row is now removed). Hold met at every corner (+4.7 ps at FF) with 286
+  hold buffers; static drop 0.29%; routing, DRC, LVS, equivalence, gate-level simulation, mutants
+  and coverage pass. The partition's final floorplan check now passes, its scan-order item
+  included, and so do its utilization (52.25%), SLVT, clock report and scan shift checks. Its
+  sign-off run used the bench of 5db9738, which has not yet the seam deadlock and power-up tests.
+- `pinnacle_ctx`: not signed off. The top's floorplan took the new partition outline (156.2 x
+  231.9 um, 0.5 um taller than run 49's), its tree met setup (+0.2 ps) and read -2.5 ps of hold,
+  and its global route ended with an overflow of 3,436 (GRT-0116), 380 of 414 congested gcells
+  over the context port pins of `u_col0` at the south edge. So the top's views, its sign-off run,
+  flat timing and the macro check did not run in run 55, and the committed bump map no longer
+  matches the new die (801.1 x 267.0 um). The top's figures below stay those of runs 49 and 53 on
+  the RTL before 5db9738.
+- Its first detailed route of the partition was ended by the kernel for lack of memory (signal 9)
+  while a model run of the review shared the machine, and `make signoff` went on from the global
+  route when started again.
 
 ## Targets and measured results
 
-Layout figures are from run 49 (`make signoff` at 270d216, resumed at the partition's ECO stage,
-on the RTL before 5db9738) at SS (0.63 V, 100 C) with the 5% derates unless a row says otherwise.
+Partition layout figures are from run 55 (`make signoff` on a clean clone of 5db9738, the mended
+RTL). Top layout figures are from runs 49 and 53 (the RTL before 5db9738), since run 55's top did
+not route. Timing is at SS (0.63 V, 100 C) with the 5% derates unless a row says otherwise.
 The release's figures (run 36) are in `doc/release_notes.rst`. The SRAMs' timing views are typical
 only, so every timing figure is an estimate.
 
@@ -153,30 +167,38 @@ only, so every timing figure is an estimate.
 | Other port counts (cycles): write to read, seam write to a waiting read, APB access, first APB access after its reset, first core acceptance after a core reset | 6, 8 (first seam row after a frame start; 9 for later rows), 1, 3, 45 to 50 (interface document, Port latency) | 6, 8 (first seam row only), 1, 3, 47 to 49 | bench of b07e4f0 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 28 / 19, pinnacle_ctx 29 / 20 (survivors 5, 29, 105 and 27; runs/mutants.rst) | bench of b07e4f0, sign-off `mutants` |
 | Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | bench of b07e4f0, sign-off `coverage` |
-| Partition cells (synthesis) | plan 52,000 (size check to 78,000; statement estimate 26,000) | 50,713 | run 49, sign-off `size` |
+| Partition cells (synthesis) | plan 52,000 (size check to 78,000; statement estimate 26,000) | 51,595 | run 55, sign-off `size` |
 | Top cells, own logic | plan 4,000 (size check to 6,000; statement estimate 10,000) | 3,397 (3,677 with buffers and ties) | run 49, sign-off `size` |
-| Partition die / core | 38,000 um2 at most | 36,148 um2 (156.2 x 231.4 um) | run 49 |
+| Partition die / core | 38,000 um2 at most | 36,233 um2 (156.2 x 231.9 um) | run 55 |
 | Top die | 223,000 um2 at most, 3:1 | 799.5 x 266.5 um, 213,051 um2 | run 49 |
-| Partition utilization (routed) | 53% +- 1 | 52.43% | run 49, `check-utilization` |
-| Partition setup WNS | >= 0 | `func`: -61.3 ps SS (open; 60 of 20,856 endpoints, TNS -1.23 ns), +30.2 ps TT, +71.4 ps FF; `shift`: met at every corner | run 49, sign-off `slack` |
-| Partition hold WNS | >= 0 | +19.6 ps SS, +16.8 ps TT, +8.1 ps FF, both modes | run 49, sign-off `slack` |
+| Partition utilization (routed) | 53% +- 1 | 52.25% | run 55, `check-utilization` |
+| Partition setup WNS | >= 0 | `func`: -3.1 ps SS (open; 1 of 20,855 endpoints), +108.2 ps TT, +151.5 ps FF; `shift`: met at every corner | run 55, sign-off `slack` |
+| Partition hold WNS | >= 0 | +23.6 ps SS, +15.0 ps TT, +4.7 ps FF, both modes | run 55, sign-off `slack` |
 | Top setup WNS | >= 0 | `func`: -90.1 ps SS (open; 228 of 4,569 endpoints, 215 of them partition inputs), met at TT and FF; `shift`: met at every corner | run 49, sign-off `slack` |
 | Top hold WNS | >= 0 | met at SS and TT, -5.4 ps FF (open; 10 of 4,545 endpoints, -19.3 ps in all), both modes | run 49, sign-off `slack` |
 | Flat timing (top with its four partition copies) | >= 0 | setup -75.2 ps at SS in `func` (open), met in `shift`; hold -19.2 ps at FF in both modes (open) | run 53, `check-flat-timing` |
-| Slew / capacitance at SS | 320 ps / Liberty | partition: 5 pins over (open, worst 323.4 ps, inputs of two tree delay buffers), capacitance met; top: 0 pins over | run 49, sign-off `electrical` |
-| Static IR drop, partition | <= 0.4% each rail | 0.32% VDD, 0.26% VSS | run 49, sign-off `ir` |
+| Slew / capacitance at SS | 320 ps / Liberty | partition: met (run 55); top: 0 pins over (run 49) | sign-off `electrical` |
+| Static IR drop, partition | <= 0.4% each rail | 0.29% (run 55) | sign-off `ir` |
 | Static IR drop, top | <= 1.6% each rail | 0.99% VDD, 0.96% VSS | run 53, sign-off `ir` |
-| Clock-pin slew at typical / port-register offset | 60 ps / 50 ps | partition 73.4 ps (fails, 34 pins of one gate group) / 42.8 to 48.4 ps; top passes | run 49, sign-off `clocks` |
-| Partition insertion delay and skew | - | mean arrival 424 ps at SS and 280 ps at FF, skew 91.8 ps | run 49, sign-off `clocks` figures |
-| Hold buffers, partition | a few hundred (review's aim) | 208 after the tree, 442 more at the global route and 12 in the ECO (10,473 in run 22) | run 49 |
-| Router violations, DRC, LVS | 0, pass, pass | partition 0, pass, pass; top 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| SLVT share | <= 35% | 10.74% partition, 12.00% top | `check-slvt-*` |
-| Power at typical on the workload | - | 95.88 mW a partition, 422.3 mW the block | sign-off `power` |
+| Clock-pin slew at typical / port-register offset | 60 ps / 50 ps | partition 84.4 ps (fails, 22 pins of left-context gate groups) / within 49.4 ps (run 55); top passes (run 49) | sign-off `clocks` |
+| Partition insertion delay and skew | - | mean arrival 371 ps at SS and 243 ps at FF, skew 88.0 ps | run 55, sign-off `clocks` figures |
+| Hold buffers, partition | a few hundred (review's aim) | 242 after the tree, 18 more at the global route and 26 in the ECO (10,473 in run 22) | run 55 |
+| Router violations, DRC, LVS | 0, pass, pass | partition 0, pass, pass (run 55); top 0, pass, pass (run 49) | sign-off `routing`, `drc`, `lvs` |
+| SLVT share | <= 35% | 11.08% partition (run 55), 12.00% top (run 49) | `check-slvt-*` |
+| Power at typical on the workload | - | 95.87 mW a partition (run 55), 422.3 mW the block (run 53) | sign-off `power` |
 | Scan chains | 8 a partition, 2 in the top | 8 a partition, shifted on the final netlist (`scan-shift-tile_column` passes); 34 chains through the top shifted on the final netlists (`scan-shift-pinnacle_ctx` passes) | `scan-shift-*`, `check-floorplan-final-*` |
 
 ## Closed
 
 As of run 49 unless a line says otherwise.
+
+- The seam deadlock of VF4 (5db9738) and the power-up configuration of VF5 (core reset minimum 16
+  cycles), each with bench tests that fail before the mend and pass after it.
+- CI holds the top's floorplan and grid to the north-east keep-out (`check-floorplan-early-pinnacle_ctx`
+  on the top's floorplan database; it fails on a strap piece and a buffer put into the corner).
+- Run 55's partition: slew, capacitance and fanout pass (the `electrical` row is removed), the
+  final floorplan check passes with its scan-order item (the row is removed), and 286 hold buffers
+  in all, the review's few hundred.
 
 - Hold in the partition: met at every corner in both modes (+8.1 ps at FF) with 662 hold buffers
   (10,473 after the tree in run 22); the ECO's second hold pass mended `scan_in[0]`.
@@ -201,28 +223,22 @@ As of run 49 unless a line says otherwise.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- `tile_column` slack: -61.3 ps at SS in `func`, from the floorplan (input paths from the south
-  ports to request stages at the north edge). Scratch runs 50 to 52 move the CDEF pair north;
-  neither is in the flow yet (`runs/partition_route.rst`).
-- `tile_column` clocks: clock-pin slew at typical 73.4 ps on 34 registers of one gate group
-  (new in run 49; the group's leaf wire as routed).
-- `tile_column` electrical: 5 slew pins at SS (323.4 ps), the inputs of two of the tree's delay
-  buffers on one branch net with 14 loads.
-- `pinnacle_ctx` slack: setup -90.1 ps at SS (partition inputs through their views, and 13 seam
-  SRAM inputs of the top's own), hold -5.4 ps at FF on ten partition seam outputs.
-- `pinnacle_ctx` levels: the partition is not signed off (SIGNOFF OPEN in run 53).
-- Flat timing (run 53): setup -75.2 ps at SS on the partition's `lr_req_valid` path, hold
-  -19.2 ps at FF on the partition's seam outputs, which the views read at -5.4 ps.
-- The top's 13 seam SRAM setup misses: a hold buffer (121.5 ps) at the root of the seam hold
-  select and a chain of ten slew buffers in series along the SRAM's data pins (run 49's top).
-- A useful-skew step in the ECO stage (scratch run 54) took the partition's setup from -79.3 ps to
-  -68.0 ps on placement estimates before the hold and offset bars held it, and stopped in the
-  repair that followed; it is not in the flow.
-- The partition's scan chains change clock gate 317 times against the final floorplan check's
-  bound of 296.
-- `make signoff` has not run end to end from a clean checkout in one go.
-- Mutants: run 49's draw caught 29 of 30 at the partition, and a draw at dcd00f4 caught 26 of 30,
-  exactly the bar; the survivors are listed with their reasons in `runs/mutants.rst`.
+- `tile_column` slack: -3.1 ps at SS in `func` on one endpoint (run 55), a CDEF gather entry's
+  mask into an SRAM's write data; the ECO stage's estimate read +10.1 ps.
+- `tile_column` clocks: clock-pin slew at typical 84.4 ps on 22 pins of left-context gate groups
+  (run 55; 73.4 ps on 34 pins in run 49); the tree hook sizes its groups on the placement estimate.
+- The top of the mended RTL: run 55's top global route overflowed (3,436, over `u_col0`'s context
+  port pins), so no routed top, top sign-off, flat timing or macro check exists for 5db9738, and
+  the bump map must be generated again for the new die. The top's open items of run 53 stand
+  meanwhile: `pinnacle_ctx` slack (setup -90.1 ps at SS, hold -5.4 ps at FF), `levels`, and flat
+  timing (setup -75.2 ps at SS, hold -19.2 ps at FF), all on the RTL before 5db9738.
+- The top's 13 seam SRAM setup misses of run 49: a hold buffer (121.5 ps) at the root of the seam
+  hold select and a chain of ten slew buffers in series along the SRAM's data pins.
+- A useful-skew step in the ECO stage (scratch run 54) is not in the flow.
+- `make signoff` has not run end to end from a clean checkout in one go (run 55 stopped at the
+  top's global route).
+- Freedom from deadlock under the usage rules rests on an argument, the bench's random frames and a
+  small model (runs/seam_deadlock_powerup.rst).
 
 ## Known weaknesses
 
