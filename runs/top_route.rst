@@ -562,5 +562,12 @@ over the south end of ``u_col0`` where its context port pins are, each naming on
 The other columns, with the same abstract, show none. The flow stopped there, so the top's views,
 its sign-off run, flat timing and the macro check did not run, and the committed bump map (for run
 49's die) does not match the new die. We have not yet found why only ``u_col0``'s context pins
-overflow; the top's port strip and the placement of its port buffers at ``u_col0`` are the first
-things to read.
+overflow. A reading of the failed database (``5_1_grt-failed.odb``) gives two facts. The port
+buffers under each column's ports are alike in number (497, 563, 525 and 542 cells, nearly all
+``HB3xp67``, in a 55 x 5 um window under each column's context, row write and CDEF pins), so the
+strip's cell count does not set ``u_col0`` apart. A congested net such as ``col0_ctx_rsp_data[131]``
+runs from its die pin at x = 64.2 um to its buffer at x = 75.3 um, so some of ``u_col0``'s context
+buffers stand 11 um beside their pins (``col1_ctx_rsp_data[131]``: 2.9 um), and their horizontal
+wires find no room in the strip. The die is 1.6 um wider than run 49's, which moves the grid's
+straps against every partition's pins, so the strip's straps at ``u_col0`` are the next thing to
+compare with run 49's top.
