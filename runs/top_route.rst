@@ -568,6 +568,8 @@ buffers under each column's ports are alike in number (497, 563, 525 and 542 cel
 strip's cell count does not set ``u_col0`` apart. A congested net such as ``col0_ctx_rsp_data[131]``
 runs from its die pin at x = 64.2 um to its buffer at x = 75.3 um, so some of ``u_col0``'s context
 buffers stand 11 um beside their pins (``col1_ctx_rsp_data[131]``: 2.9 um), and their horizontal
-wires find no room in the strip. The die is 1.6 um wider than run 49's, which moves the grid's
+wires find no room in the strip. Over all 534 context buffers of each column the distance from pin
+to buffer is 6.6, 6.2, 2.0 and 5.2 um on the median (11.3, 10.6, 4.4 and 9.0 um at the 90th
+percentile) for ``u_col0`` to ``u_col3``, so ``u_col1``, which routed, is spread almost as far. The die is 1.6 um wider than run 49's, which moves the grid's
 straps against every partition's pins, so the strip's straps at ``u_col0`` are the next thing to
 compare with run 49's top.
