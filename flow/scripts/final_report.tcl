@@ -28,7 +28,12 @@ foreach {line value} [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} [read $c
   set overflow $value
 }
 close $channel
-set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+# The last route's report: the ECO stage's when it routed, else the routing stage's.
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+if {![file exists $drc_report]} {
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+}
+set channel [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 
