@@ -135,12 +135,6 @@ ECO_CAP_MARGIN := 10
 # routed. The partition's repair works to 25 ps.
 ECO_SETUP_MARGIN_tile_column := 25
 ECO_SETUP_MARGIN_pinnacle_ctx := 10
-# Clock nets of the tree with a register or gate clock pin over this slew (ps) at the slow corner
-# get a second driver in the ECO (flow/scripts/eco.tcl). The sign-off limit is 60 ps at typical; on
-# run 55's partition the slow corner read 1 to 6 ps more than typical on these wire-bound nets.
-# The top's clock pins meet the limit, and it has no bound.
-ECO_CLOCK_SLEW_tile_column := 55
-ECO_CLOCK_SLEW_pinnacle_ctx :=
 
 define backend_rules
 $$($(1)_DIR)/cts.hash: $$($(1)_RESULTS)/3_place.odb FORCE
@@ -164,14 +158,13 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 # result is the routed database that the final stage takes.
 $$($(1)_DIR)/eco.hash: $$($(1)_RESULTS)/5_3_fillcell.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/grt.hash flow/scripts/eco.tcl constraints/$(1).sdc -s $(ECO_MAX_ENDPOINTS) -s $(ECO_WIRE_CAP_SCALE) \
-	  -s $(ECO_SLEW_MARGIN) -s $(ECO_CAP_MARGIN) -s $(ECO_SETUP_MARGIN_$(1)) -s "$(ECO_CLOCK_SLEW_$(1))"
+	  -s $(ECO_SLEW_MARGIN) -s $(ECO_CAP_MARGIN) -s $(ECO_SETUP_MARGIN_$(1))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/eco.hash
 	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl ECO_SOURCE=5_3_fillcell ECO_RESULT=5_route \
 	  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) ECO_WIRE_CAP_SCALE=$(ECO_WIRE_CAP_SCALE) \
 	  SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_$(1)) \
-	  RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_$(1)) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
 
 # The finish stage connects the supply pins of do-not-touch cells before its own connection, which
 # skips them (flow/scripts/final_connect.tcl).

@@ -54,44 +54,6 @@ puts [format "eco: %d endpoints miss setup or hold, %d pins miss slew or capacit
   $misses $electrical $setup_ps]
 set repair_timing [expr {($misses > 0 || $near) && $misses <= $::env(ECO_MAX_ENDPOINTS)}]
 
-# CLOCK LEAVES
-# The tree hook sizes its gate groups on the placement estimate (32 registers within 30 um), and a
-# group's routed leaf wire can be much slower: on run 55's partition one BUFx12f drove 32
-# left-context registers through 9 fF of wire, 16 ps at its output and 86.2 ps at the farthest
-# registers at SS (84.4 ps at typical against the 60 ps limit), where the same cell and load read
-# 52 to 59 ps in the neighbouring groups. When ECO_CLOCK_SLEW is set, each net of the tree
-# (clknet_*) with one buffer driving only register and gate clock pins, any of them over
-# ECO_CLOCK_SLEW ps at the slow corner on the extraction, gets a second driver of the same cell
-# from the same input net: its sinks split at the median along the longer side of their box, and
-# the half whose centre lies farther from the driver moves to the new buffer, placed at that
-# centre. The repairs below then time both halves, and the nets are routed again with the others.
-set splits {}
-if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
-  set bound $::env(ECO_CLOCK_SLEW)
-  foreach sta_net [get_nets -quiet clknet_*] {
-    set drivers [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
-    if {[llength $drivers] != 1} {
-      continue
-    }
-    set sinks {}
-    set worst 0.0
-    set clock_pins_only 1
-    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
-      if {![get_property $pin is_clock]} {
-        set clock_pins_only 0
-        break
-      }
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      lappend sinks [sta::sta_to_db_pin $pin]
-    }
-    if {$clock_pins_only && [llength $sinks] >= 4 && $worst > $bound} {
-      lappend splits [list [sta::sta_to_db_net $sta_net] [sta::sta_to_db_inst [get_cells -of_objects $drivers]] \
-        $sinks $worst]
-    }
-  }
-}
-puts "eco: [llength $splits] clock nets over the clock sink slew bound"
-
 # ROUTER VIOLATIONS LEFT
 # The detailed route can end with a few violations that its last iterations do not move (run 32:
 # a short and a spacing miss on M3 between two signal nets and the supply straps stood through
@@ -125,7 +87,7 @@ close $channel
 set drc_nets [lsort -unique $drc_nets]
 puts "eco: the detailed route left violations on [llength $drc_nets] signal nets"
 
-if {!$repair_timing && $electrical == 0 && ![llength $drc_nets] && ![llength $splits]} {
+if {!$repair_timing && $electrical == 0 && ![llength $drc_nets]} {
   puts "eco: the database is written unchanged"
   # The cells that the tree and the repairs added get their supply pins here as on the repaired
   # path (run 30: 1,882 supply pins on no net when this stage wrote its source unchanged).
@@ -168,8 +130,10 @@ foreach net [$block getNets] {
   }
 }
 set cells_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # ESTIMATES FOR THE NETS THAT THE REPAIR CHANGES
@@ -221,92 +185,31 @@ report_worst_slack -min
 # placement estimates in place of the global route's stopped with a segmentation fault at its
 # first move, with or without buffer removal.
 global_route -start_incremental
-
-# The clock nets chosen above are split here, on the global route that the repairs time.
-set count 0
-foreach split $splits {
-  lassign $split net driver sinks worst
-  if {$net eq "NULL" || $driver eq "NULL" || "NULL" in $sinks} {
-    error "eco: a clock net over the bound, its driver or a sink has no database object"
-  }
-  set net_name [$net getName]
-  set master [$driver getMaster]
-  set input_net "NULL"
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input_net [$iterm getNet]
-    }
-  }
-  if {$input_net eq "NULL"} {
-    error "eco: the clock buffer [$driver getName] has no input net"
-  }
-  set placed {}
-  set x_low 1e12
-  set x_high -1e12
-  set y_low 1e12
-  set y_high -1e12
-  foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend placed [list $iterm $x $y]
-    set x_low [expr {min($x_low, $x)}]
-    set x_high [expr {max($x_high, $x)}]
-    set y_low [expr {min($y_low, $y)}]
-    set y_high [expr {max($y_high, $y)}]
-  }
-  set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 1 : 2}]
-  set placed [lsort -integer -index $axis $placed]
-  set half [expr {[llength $placed] / 2}]
-  set parts [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]]
-  set driver_box [$driver getBBox]
-  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-  set centres {}
-  set distances {}
-  foreach part $parts {
-    set sum_x 0
-    set sum_y 0
-    foreach entry $part {
-      incr sum_x [lindex $entry 1]
-      incr sum_y [lindex $entry 2]
-    }
-    set centre_x [expr {$sum_x / [llength $part]}]
-    set centre_y [expr {$sum_y / [llength $part]}]
-    lappend centres [list $centre_x $centre_y]
-    lappend distances [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
-  }
-  set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
-  incr count
-  set new_inst [odb::dbInst_create $block $master "eco_clkbuf_$count"]
-  set new_net [odb::dbNet_create $block "eco_clknet_$count"]
-  $new_net setSigType CLOCK
-  foreach iterm [$new_inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $input_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $new_net
-    }
-  }
-  foreach entry [lindex $parts $far] {
-    set iterm [lindex $entry 0]
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  lassign [lindex $centres $far] centre_x centre_y
-  $new_inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
-  $new_inst setPlacementStatus PLACED
-  puts [format "eco: clock net %s (%d sinks, %.1f ps at SS) split, %d sinks to eco_clkbuf_%d" \
-    $net_name [llength $sinks] $worst [llength [lindex $parts $far]] $count]
-}
-puts "eco: $count clock nets split"
-
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set_dont_use $hold_cells
 repair_design_helper
 if {$repair_timing} {
   repair_timing_helper -setup -skip_buffer_removal
+
+  # The hold cells are dont-use while the setup repair runs, yet on run 56's top it turned five
+  # slew buffers (BUFx3) into HB3xp67 cells, one of which then drove 21 loads at 458 ps of slew, and
+  # the final report read -332 ps of setup where the extraction had read -34 ps before the repair.
+  # A cell that the setup repair turned into a hold cell takes its former cell again.
+  set reverted 0
+  foreach sta_inst [get_cells *] {
+    if {![string match HB* [get_property $sta_inst ref_name]]} {
+      continue
+    }
+    set name [[sta::sta_to_db_inst $sta_inst] getName]
+    if {![dict exists $masters_before $name] || [string match HB* [dict get $masters_before $name]]} {
+      continue
+    }
+    sta::replace_cell_cmd $sta_inst [lindex [get_lib_cells */[dict get $masters_before $name]] 0]
+    incr reverted
+  }
+  puts [format "eco: %d cells that the setup repair made hold cells take their former cells, setup %.1f ps" \
+    $reverted [expr {[sta::worst_slack_cmd max] * 1e12}]]
   unset_dont_use $hold_cells
   repair_timing_helper -hold
 
