@@ -94,10 +94,15 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 55  tile_column  5db9738 (4)  clock tree  -12.2     -0.02      9.6        242       -        -         -        -         -     partition_route
 55  tile_column  5db9738 (4)  global rt.  +36.6     0.00       2.2        18        55,466   8,289     52.04    0         -     partition_route
 55  tile_column  5db9738 (4)  det. route  -17.8     -0.15      2.8        -         -        -         -        -         0     partition_route
-55  tile_column  5db9738 (4)  final       -3.1      -          4.7        26        55,865   8,361     52.25    0         0     partition_route
+55  tile_column  5db9738 (4)  final       -3.1      -          4.7        26        55,865   8,361     52.25    0         4,204 partition_route
 55  tile_column  5db9738 (4)  sign-off    -3.1      -          4.7        286       55,865   8,361     52.25    0         0     partition_route
 55  pinnacle_ctx 5db9738      clock tree  +0.2      -          -2.5       -         -        -         -        -         -     top_route
 55  pinnacle_ctx 5db9738      global rt.  -         -          -          -         -        -         -        3,436     -     top_route
+56  pinnacle_ctx ff88f8c      clock tree  +0.0      -          -10.8      72        -        -         -        -         -     top_route
+56  pinnacle_ctx ff88f8c      global rt.  -71.6     -4.38      -12.8      -         8,809    1,123     70.17    0         -     top_route
+56  pinnacle_ctx ff88f8c      det. route  -34.3     -          -25.2      -         -        -         -        -         0     top_route
+56  pinnacle_ctx ff88f8c      final       -332.2    -5.24      1.5        23        8,979    1,141     70.18    0         0     top_route
+56  pinnacle_ctx ff88f8c      sign-off    -332.2    -5.21      1.5        -         8,979    1,141     70.18    0         0     top_route
 49  pinnacle_ctx 270d216      global rt.  -83.7     -10.63     -20.1      -         8,828    1,121     70.3     0         -     top_route
 49  pinnacle_ctx 270d216      final       -90.1     -3.38      -5.4       28        9,042    1,166     70.32    0         0     top_route
 49  pinnacle_ctx 270d216      sign-off    -90.1     -3.39      -5.4       -         9,042    1,166     70.32    0         0     top_route
@@ -205,3 +210,10 @@ Run 53 is ``make signoff`` at 4e5a3d9 in run 49's build folder: every flow stage
 wrote the views and hand-off of both levels and ran both sign-off runs and every project check
 (runs/top_route.rst). Run 54 took run 47's routed partition in a scratch worktree with a useful-skew
 step in the ECO stage; it stopped in the ECO's repair (runs/partition_route.rst).
+Run 55 is ``make signoff`` on a clean clone of 5db9738 with an empty build folder; its partition's
+final row counts the markers that the ECO's router left (4,204), where sign-off's routing check read
+0 on the same database, and its top stopped at the global route (runs/top_route.rst). Run 56 is
+``make signoff`` at ff88f8c in a copy of run 55's build folder: the partition's flow stages held,
+its sign-off ran again with the current bench, and the top was built from its placement on run
+55's partition views; its top's tree row is the tree hook's report after its repair, and its
+detailed-route row is the ECO stage's reading of the extraction before its repair.

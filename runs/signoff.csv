@@ -1,39 +1,39 @@
 name,figure,value
 pinnacle_ctx,bench_apb_access_cycles,1
 pinnacle_ctx,bench_apb_reset_first_access_cycles,3
-pinnacle_ctx,bench_cdef_access_per_kcycle,1231
+pinnacle_ctx,bench_cdef_access_per_kcycle,1230
 pinnacle_ctx,bench_cdef_read_latency_cycles,5
 pinnacle_ctx,bench_core_reset_first_accept_max_cycles,49
-pinnacle_ctx,bench_core_reset_first_accept_min_cycles,45
+pinnacle_ctx,bench_core_reset_first_accept_min_cycles,47
 pinnacle_ctx,bench_ctx_read_latency_cycles,4
 pinnacle_ctx,bench_ctx_update_per_kcycle,500
-pinnacle_ctx,bench_lr_access_per_kcycle,1470
+pinnacle_ctx,bench_lr_access_per_kcycle,1472
 pinnacle_ctx,bench_lr_read_latency_cycles,5
 pinnacle_ctx,bench_lr_seam_read_latency_cycles,5
 pinnacle_ctx,bench_rw_to_read_cycles,6
 pinnacle_ctx,bench_seam_write_to_read_cycles,8
-pinnacle_ctx,cell_area_um2,1165.96
-pinnacle_ctx,core_area_um2,210753
-pinnacle_ctx,die_area_um2,213051
+pinnacle_ctx,cell_area_um2,1140.94
+pinnacle_ctx,core_area_um2,211613
+pinnacle_ctx,die_area_um2,213915
 pinnacle_ctx,excepted_endpoints,1194
 pinnacle_ctx,exceptions,12
-pinnacle_ctx,hold_slack_ns,-0.005449
+pinnacle_ctx,hold_slack_ns,0.001498
 pinnacle_ctx,max_delays_ns,16
 pinnacle_ctx,period_ns,1
-pinnacle_ctx,power_mw,422.276
-pinnacle_ctx,setup_slack_ns,-0.090135
+pinnacle_ctx,power_mw,422.562
+pinnacle_ctx,setup_slack_ns,-0.332238
 pinnacle_ctx,synth_cells,3677
 pinnacle_ctx,timed_endpoints,13285
-pinnacle_ctx,wire_length_um,182692
+pinnacle_ctx,wire_length_um,180888
 tile_column,bench_apb_access_cycles,1
 tile_column,bench_apb_reset_first_access_cycles,3
-tile_column,bench_cdef_access_per_kcycle,1231
+tile_column,bench_cdef_access_per_kcycle,1230
 tile_column,bench_cdef_read_latency_cycles,5
 tile_column,bench_core_reset_first_accept_max_cycles,49
-tile_column,bench_core_reset_first_accept_min_cycles,45
+tile_column,bench_core_reset_first_accept_min_cycles,47
 tile_column,bench_ctx_read_latency_cycles,4
 tile_column,bench_ctx_update_per_kcycle,500
-tile_column,bench_lr_access_per_kcycle,1470
+tile_column,bench_lr_access_per_kcycle,1472
 tile_column,bench_lr_read_latency_cycles,5
 tile_column,bench_lr_seam_read_latency_cycles,5
 tile_column,bench_rw_to_read_cycles,6
@@ -45,7 +45,7 @@ tile_column,excepted_endpoints,0
 tile_column,exceptions,4
 tile_column,hold_slack_ns,0.004651
 tile_column,period_ns,1
-tile_column,power_mw,95.8733
+tile_column,power_mw,96.0818
 tile_column,setup_slack_ns,-0.003061
 tile_column,synth_cells,51595
 tile_column,timed_endpoints,43054

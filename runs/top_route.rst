@@ -561,15 +561,75 @@ over the south end of ``u_col0`` where its context port pins are, each naming on
 ``col0_ctx_req_data`` and ``col0_ctx_rsp_data`` with a capacity of 0 (the partition's obstruction).
 The other columns, with the same abstract, show none. The flow stopped there, so the top's views,
 its sign-off run, flat timing and the macro check did not run, and the committed bump map (for run
-49's die) does not match the new die. We have not yet found why only ``u_col0``'s context pins
-overflow. A reading of the failed database (``5_1_grt-failed.odb``) gives two facts. The port
-buffers under each column's ports are alike in number (497, 563, 525 and 542 cells, nearly all
-``HB3xp67``, in a 55 x 5 um window under each column's context, row write and CDEF pins), so the
-strip's cell count does not set ``u_col0`` apart. A congested net such as ``col0_ctx_rsp_data[131]``
-runs from its die pin at x = 64.2 um to its buffer at x = 75.3 um, so some of ``u_col0``'s context
-buffers stand 11 um beside their pins (``col1_ctx_rsp_data[131]``: 2.9 um), and their horizontal
-wires find no room in the strip. Over all 534 context buffers of each column the distance from pin
-to buffer is 6.6, 6.2, 2.0 and 5.2 um on the median (11.3, 10.6, 4.4 and 9.0 um at the 90th
-percentile) for ``u_col0`` to ``u_col3``, so ``u_col1``, which routed, is spread almost as far. The die is 1.6 um wider than run 49's, which moves the grid's
-straps against every partition's pins, so the strip's straps at ``u_col0`` are the next thing to
-compare with run 49's top.
+49's die) does not match the new die.
+
+The cause is where detailed placement put the port buffers. The signed distance from each context
+pin to its buffer on the failed database (buffer minus pin, in x) has its median at +6.6 um under
+``u_col0`` and at -6.2, -0.7 and -5.2 um under ``u_col1`` to ``u_col3``: ``u_col0``'s buffers all
+went east of their pins, the others' mostly west. Counted in 8 um bins along each column's strip,
+``u_col0``'s first 32 um hold no cell, where the other columns hold 22 to 78, and its 24 um from
+56 to 80 um hold 321 cells against 246 to 284. The global placer leaves the top's port
+buffers over the partitions (``input387`` at y = 5.86 um after global placement, inside
+``u_col0``), and detailed placement then moves each into the strip's seven rows on whichever side
+it finds room; under ``u_col0`` that side was east, into the row write and CDEF buffers, and 534
+horizontal wires crossed the crowd. The same side-to-side drift at 6 um under ``u_col1`` and
+``u_col3`` had still routed.
+
+The top's placement now moves every port buffer to the row edge under its pin before its repair,
+as the partition's does (8961f97, ``flow/scripts/port_buffers.tcl``), and detailed placement
+spreads the buffers about their pins. A trial on run 55's partition views and floorplan (``make
+grt-pinnacle_ctx`` in run 55's build folder, four threads): 3,942 port buffers moved, the signed
+distance has its median at -0.3, -0.4, -0.2 and +0.4 um under the four columns (90% within 2 um),
+the bins are alike under every column, and the global route ended with no overflow::
+
+   M2   1979033   125154   6.32%   0 / 0 / 0
+   M3   2208213    96067   4.35%   0 / 0 / 0
+   Total                            0 / 0 / 0
+   [INFO GRT-0018] Total wirelength: 201064 um
+
+against 238,801 um of wire in run 55. Its estimate read -71.6 ps of setup at SS and -12.8 ps of
+hold at FF (8,809 cells, 70.17%). The committed bump map was generated again from this floorplan
+(ff88f8c), which is run 55's.
+
+Run 56: the top of the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 56 is ``make signoff`` at ff88f8c (the port buffers at their pins and the bump map of the new
+die) in a copy of run 55's build folder. The content stamps held the partition's flow stages, so
+it ran the partition's sign-off and checks again on run 55's database and built the top from its
+placement on run 55's partition views, eight threads. The placement and global route came out as
+the trial's above (-71.6 ps setup at SS, -12.8 ps hold at FF, no overflow); the detailed route
+reached 0 violations in 15 minutes (10.8 GB peak). The ECO stage read -34.3 ps of setup and
+-25.2 ps of hold on 117 endpoints of the extraction, and its setup repair (114 endpoints) ended
+its table at -428.1 ps::
+
+   final | 0 | 164 | 0 | 0 | 2 | -0.0% | -428.104 | -50857.7 | -6356.1 | 60 | u_seam2.u_ram_w.u_macro/wd_in[7]
+
+The repair had resized five slew buffers on the seam SRAM pair's select net
+(``load_slew5932`` to ``load_slew5942``, BUFx3) into HB3xp67 hold cells, although the stage marks
+the hold cells dont-use for it; ``load_slew5932`` then drove 21 loads (28.0 fF against the cell's
+23.0 fF) at 474 ps of slew. The top's sign-off read, on the routed database:
+
+=================================== ======================================================
+Item                                Run 56
+=================================== ======================================================
+Verdict                             SIGNOFF FAIL, 25 checks passed
+Setup, SS ``func``                  -332.2 ps on 55 of 4,569 endpoints (TNS -5.21 ns),
+                                    ``u_seam2.g_flow[0].hold_valid`` to
+                                    ``u_seam2.u_ram_w.u_macro/addr_in[1]`` through the
+                                    five hold cells; +4.7 ps TT, +127.7 ps FF; ``shift`` met
+Hold                                +13.0 ps SS, +18.5 ps TT, +1.5 ps FF, both modes
+Electrical (failed)                 22 slew pins (474 ps at SS) and one capacitance pin,
+                                    all on the five cells' nets
+Clocks                              pass (13.3 ps clock-pin slew at typical, port registers
+                                    within 14.0 ps at SS)
+Static drop (bump map of ff88f8c)   0.99% VDD, 0.98% VSS (limit 1.6%)
+Routing, DRC, LVS                   0 violations, pass, pass
+Cells, utilization, power           8,979, 70.18%, 422.6 mW for the block
+=================================== ======================================================
+
+A cell that the setup repair turns into a hold cell now takes its former cell again (69facb3).
+The stage was run again on run 56's routed top in a scratch folder up to that point: five cells
+went back, and the repair's estimate read -32.4 ps, whose worst path is ``col3_lr_req_valid``
+through its port buffer (``HB2xp67``, 54 ps at SS) into ``u_col3``: the partition's input setup
+arc, from the top's port budget. Run 57 takes the top again with that stage.

@@ -127,34 +127,32 @@ With the bench of b07e4f0 the function checks pass at both levels (`signoff run 
 lock,design,bench,mutants,coverage`): mutants caught 28 of 30 and 19 of 20 in `tile_column`, 29 of
 30 and 20 of 20 in `pinnacle_ctx`, coverage unchanged. Port latencies and throughput are unchanged.
 
-Run 55 is `make signoff` on a clean clone of 5db9738 with an empty build folder, the first layout
-of the mended RTL (`runs/partition_route.rst`, `runs/top_route.rst`):
+The layout of the mended RTL took three runs (`runs/partition_route.rst`, `runs/top_route.rst`):
 
-- `tile_column`: SIGNOFF FAIL, 24 checks passed; open `slack` (setup -3.1 ps at SS in `func` on one
-  of 20,855 endpoints, a gather entry's mask into a CDEF SRAM's write data; met at TT and FF and in
-  `shift`) and `clocks` (clock-pin slew at typical 84.4 ps on 22 pins of left-context gate groups);
-  failed `electrical` only because its pending row had nothing left under it (slew, capacitance
-  and fanout pass, and the row is now removed). Hold met at every corner (+4.7 ps at FF) with 286
-  hold buffers; static drop 0.29%; routing, DRC, LVS, equivalence, gate-level simulation, mutants
-  and coverage pass. The partition's final floorplan check now passes, its scan-order item
-  included, and so do its utilization (52.25%), SLVT, clock report and scan shift checks. Its
-  sign-off run used the bench of 5db9738, which has not yet the seam deadlock and power-up tests.
-- `pinnacle_ctx`: not signed off. The top's floorplan took the new partition outline (156.2 x
-  231.9 um, 0.5 um taller than run 49's), its tree met setup (+0.2 ps) and read -2.5 ps of hold,
-  and its global route ended with an overflow of 3,436 (GRT-0116), 380 of 414 congested gcells
-  over the context port pins of `u_col0` at the south edge. So the top's views, its sign-off run,
-  flat timing and the macro check did not run in run 55, and the committed bump map no longer
-  matches the new die (801.1 x 267.0 um). The top's figures below stay those of runs 49 and 53 on
-  the RTL before 5db9738.
-- Its first detailed route of the partition was ended by the kernel for lack of memory (signal 9)
-  while a model run of the review shared the machine, and `make signoff` went on from the global
-  route when started again.
+- Run 55, `make signoff` on a clean clone of 5db9738 with an empty build folder, built the
+  partition (global route +36.6 ps, 0 overflow; detailed route 0 violations; its ECO's route ended
+  with 4,204 markers by the router's own count, where sign-off's routing check reads 0 on the same
+  database) and signed it off as
+  SIGNOFF FAIL, 24 checks passed: setup -3.1 ps at SS in `func` on one of 20,855 endpoints (a
+  gather entry's mask into a CDEF SRAM's write data), clock-pin slew at typical 84.4 ps on 22 pins
+  of one left-context gate group, and a stale `electrical` row (now removed). Its top stopped at
+  the global route with an overflow of 3,436 over `u_col0`'s context port pins: detailed placement
+  had pushed that column's port buffers east of their pins into the strip's other buffers. The
+  top's placement now puts every port buffer at its pin first (8961f97), and the bump map was
+  generated again for the new die, 801.1 x 267.0 um (ff88f8c).
+- Run 56, `make signoff` at ff88f8c in a copy of run 55's build folder, ran the partition's
+  sign-off again with the bench of b07e4f0 (SIGNOFF OPEN, 25 checks passed; open `slack` and
+  `clocks` as in run 55) and built the top on run 55's partition: global route without overflow,
+  detailed route 0 violations, and a top that routes, passes DRC, LVS, clocks and static drop
+  (0.99% VDD, 0.98% VSS). Its ECO's setup repair turned five slew buffers into hold cells against
+  its dont-use list, and sign-off read -332.2 ps of setup and 22 slew pins on them (SIGNOFF FAIL, 25
+  passed). The ECO now gives such cells back their former cells (69facb3).
 
 ## Targets and measured results
 
-Partition layout figures are from run 55 (`make signoff` on a clean clone of 5db9738, the mended
-RTL). Top layout figures are from runs 49 and 53 (the RTL before 5db9738), since run 55's top did
-not route. Timing is at SS (0.63 V, 100 C) with the 5% derates unless a row says otherwise.
+Layout figures are of the mended RTL: the partition's database is run 55's (`make signoff` on a
+clean clone of 5db9738), signed off again in run 56 (`make signoff` at ff88f8c) with the current
+bench, and the top's is run 56's. Timing is at SS (0.63 V, 100 C) with the 5% derates unless a row says otherwise.
 The release's figures (run 36) are in `doc/release_notes.rst`. The SRAMs' timing views are typical
 only, so every timing figure is an estimate.
 
@@ -168,53 +166,51 @@ only, so every timing figure is an estimate.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 28 / 19, pinnacle_ctx 29 / 20 (survivors 5, 29, 105 and 27; runs/mutants.rst) | bench of b07e4f0, sign-off `mutants` |
 | Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | bench of b07e4f0, sign-off `coverage` |
 | Partition cells (synthesis) | plan 52,000 (size check to 78,000; statement estimate 26,000) | 51,595 | run 55, sign-off `size` |
-| Top cells, own logic | plan 4,000 (size check to 6,000; statement estimate 10,000) | 3,397 (3,677 with buffers and ties) | run 49, sign-off `size` |
+| Top cells, own logic | plan 4,000 (size check to 6,000; statement estimate 10,000) | 3,397 (3,677 with buffers and ties) | run 56, sign-off `size` |
 | Partition die / core | 38,000 um2 at most | 36,233 um2 (156.2 x 231.9 um) | run 55 |
-| Top die | 223,000 um2 at most, 3:1 | 799.5 x 266.5 um, 213,051 um2 | run 49 |
+| Top die | 223,000 um2 at most, 3:1 | 801.1 x 267.0 um, 213,915 um2 | run 56 |
 | Partition utilization (routed) | 53% +- 1 | 52.25% | run 55, `check-utilization` |
-| Partition setup WNS | >= 0 | `func`: -3.1 ps SS (open; 1 of 20,855 endpoints), +108.2 ps TT, +151.5 ps FF; `shift`: met at every corner | run 55, sign-off `slack` |
-| Partition hold WNS | >= 0 | +23.6 ps SS, +15.0 ps TT, +4.7 ps FF, both modes | run 55, sign-off `slack` |
-| Top setup WNS | >= 0 | `func`: -90.1 ps SS (open; 228 of 4,569 endpoints, 215 of them partition inputs), met at TT and FF; `shift`: met at every corner | run 49, sign-off `slack` |
-| Top hold WNS | >= 0 | met at SS and TT, -5.4 ps FF (open; 10 of 4,545 endpoints, -19.3 ps in all), both modes | run 49, sign-off `slack` |
-| Flat timing (top with its four partition copies) | >= 0 | setup -75.2 ps at SS in `func` (open), met in `shift`; hold -19.2 ps at FF in both modes (open) | run 53, `check-flat-timing` |
-| Slew / capacitance at SS | 320 ps / Liberty | partition: met (run 55); top: 0 pins over (run 49) | sign-off `electrical` |
-| Static IR drop, partition | <= 0.4% each rail | 0.29% (run 55) | sign-off `ir` |
-| Static IR drop, top | <= 1.6% each rail | 0.99% VDD, 0.96% VSS | run 53, sign-off `ir` |
-| Clock-pin slew at typical / port-register offset | 60 ps / 50 ps | partition 84.4 ps (fails, 22 pins of left-context gate groups) / within 49.4 ps (run 55); top passes (run 49) | sign-off `clocks` |
+| Partition setup WNS | >= 0 | `func`: -3.1 ps SS (open; 1 of 20,855 endpoints), +108.2 ps TT, +151.5 ps FF; `shift`: met at every corner | run 55's database, sign-off `slack` of run 56 |
+| Partition hold WNS | >= 0 | +23.6 ps SS, +15.0 ps TT, +4.7 ps FF, both modes | run 55's database, sign-off `slack` of run 56 |
+| Top setup WNS | >= 0 | `func`: -332.2 ps SS (open; 55 of 4,569 endpoints, TNS -5.21 ns, through five hold cells that the ECO's setup repair made), +4.7 ps TT, +127.7 ps FF; `shift`: met at every corner | run 56, sign-off `slack` |
+| Top hold WNS | >= 0 | +13.0 ps SS, +18.5 ps TT, +1.5 ps FF, both modes | run 56, sign-off `slack` |
+| Flat timing (top with its four partition copies) | >= 0 | setup -332.2 ps at SS in `func` (open, the top's path above), met in `shift`; hold -0.8 ps at FF in both modes (open, inside the partition copies) | run 56, `check-flat-timing` |
+| Slew / capacitance at SS | 320 ps / Liberty | partition: met (run 56); top: 22 slew pins (474 ps) and one capacitance pin, on the five hold cells' nets (fails, run 56) | sign-off `electrical` |
+| Static IR drop, partition | <= 0.4% each rail | 0.29% (run 56) | sign-off `ir` |
+| Static IR drop, top | <= 1.6% each rail | 0.99% VDD, 0.98% VSS, from the bump map of ff88f8c | run 56, sign-off `ir` |
+| Clock-pin slew at typical / port-register offset | 60 ps / 50 ps | partition 84.4 ps (fails, 22 pins of one left-context gate group) / within 49.4 ps; top 13.3 ps / within 14.0 ps (run 56) | sign-off `clocks` |
 | Partition insertion delay and skew | - | mean arrival 371 ps at SS and 243 ps at FF, skew 88.0 ps | run 55, sign-off `clocks` figures |
 | Hold buffers, partition | a few hundred (review's aim) | 242 after the tree, 18 more at the global route and 26 in the ECO (10,473 in run 22) | run 55 |
-| Router violations, DRC, LVS | 0, pass, pass | partition 0, pass, pass (run 55); top 0, pass, pass (run 49) | sign-off `routing`, `drc`, `lvs` |
-| SLVT share | <= 35% | 11.08% partition (run 55), 12.00% top (run 49) | `check-slvt-*` |
-| Power at typical on the workload | - | 95.87 mW a partition (run 55), 422.3 mW the block (run 53) | sign-off `power` |
+| Router violations, DRC, LVS | 0, pass, pass | partition 0, pass, pass; top 0, pass, pass (run 56) | sign-off `routing`, `drc`, `lvs` |
+| SLVT share | <= 35% | 11.08% partition, 7.19% top (run 56) | `check-slvt-*` |
+| Power at typical on the workload | - | 96.08 mW a partition, 422.6 mW the block (run 56) | sign-off `power` |
 | Scan chains | 8 a partition, 2 in the top | 8 a partition, shifted on the final netlist (`scan-shift-tile_column` passes); 34 chains through the top shifted on the final netlists (`scan-shift-pinnacle_ctx` passes) | `scan-shift-*`, `check-floorplan-final-*` |
 
 ## Closed
 
-As of run 49 unless a line says otherwise.
+Figures of the mended RTL are from run 56 (run 55's partition database) unless a line says
+otherwise; older lines name their run.
 
 - The seam deadlock of VF4 (5db9738) and the power-up configuration of VF5 (core reset minimum 16
-  cycles), each with bench tests that fail before the mend and pass after it.
+  cycles), each with bench tests that fail before the mend and pass after it; the partition's and
+  the top's sign-off runs of run 56 ran that bench (bench, coverage, mutants, gate-level
+  simulation pass at both levels).
+- The top of the mended RTL routes: its port buffers stand at their pins (8961f97), the global
+  route has no overflow, the detailed route and the ECO's route end with 0 violations, and
+  routing, DRC, LVS, clocks and static drop (0.99% VDD, 0.98% VSS from the bump map of ff88f8c)
+  pass at sign-off; `bump-sources`, the top's final floorplan check, SLVT, clock report, scan shift
+  and the macro check pass.
+- The partition: slew, capacitance and fanout pass, the final floorplan check passes with its
+  scan-order item, hold is met at every corner with 286 hold buffers in all (the review's few
+  hundred), static drop 0.29%.
+- Hold at the top is met at every corner in both modes (+1.5 ps at FF).
 - CI holds the top's floorplan and grid to the north-east keep-out (`check-floorplan-early-pinnacle_ctx`
   on the top's floorplan database; it fails on a strap piece and a buffer put into the corner).
-- Run 55's partition: slew, capacitance and fanout pass (the `electrical` row is removed), the
-  final floorplan check passes with its scan-order item (the row is removed), and 286 hold buffers
-  in all, the review's few hundred.
-
-- Hold in the partition: met at every corner in both modes (+8.1 ps at FF) with 662 hold buffers
-  (10,473 after the tree in run 22); the ECO's second hold pass mended `scan_in[0]`.
-- Static drop in the partition: 0.32% VDD and 0.26% VSS against 0.4% (the VSS miss of the release,
-  0.55%, is gone since the tree's buffers keep off the rail ends).
-- The top's hold misses of the release on the `*_rsp_ready` inputs are gone.
+- The ECO stage can run again on its own source database: its route writes its own report (69facb3).
 - The partition's gated branches do not cross an SRAM stack, and its port registers stand within
-  42.8 to 48.4 ps of their mean (bar 50 ps).
-- Routing, DRC and LVS pass at both levels in run 49; electrical and clocks pass at the top.
-- The ECO stage reaches a routed database: it holds the cells that its repair leaves alone, routes
-  3,040 nets again in place of 5,245, and its router reached 0 violations after one retry.
+  49.4 ps of their mean (bar 50 ps).
 - Views of both levels, one session a corner, with the shift arcs kept under `test_mode`, and
-  the hand-off folders of both levels (run 53).
-- The top's static drop passes in the full sign-off run (run 53: 0.99% VDD, 0.96% VSS), with the
-  bump map generated from its floorplan, and the macro check passes on every netlist, LEF and
-  hand-off view.
+  the hand-off folders of both levels (run 56).
 - `make signoff` builds both levels, resumes by content stamps, and prints a verdict for each level
   and check; `runs/signoff.csv` holds its record.
 - The cell-count rows are gone; the plan's sizes stand in the limits.
@@ -223,20 +219,22 @@ As of run 49 unless a line says otherwise.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- `tile_column` slack: -3.1 ps at SS in `func` on one endpoint (run 55), a CDEF gather entry's
-  mask into an SRAM's write data; the ECO stage's estimate read +10.1 ps.
-- `tile_column` clocks: clock-pin slew at typical 84.4 ps on 22 pins of left-context gate groups
-  (run 55; 73.4 ps on 34 pins in run 49); the tree hook sizes its groups on the placement estimate.
-- The top of the mended RTL: run 55's top global route overflowed (3,436, over `u_col0`'s context
-  port pins), so no routed top, top sign-off, flat timing or macro check exists for 5db9738, and
-  the bump map must be generated again for the new die. The top's open items of run 53 stand
-  meanwhile: `pinnacle_ctx` slack (setup -90.1 ps at SS, hold -5.4 ps at FF), `levels`, and flat
-  timing (setup -75.2 ps at SS, hold -19.2 ps at FF), all on the RTL before 5db9738.
-- The top's 13 seam SRAM setup misses of run 49: a hold buffer (121.5 ps) at the root of the seam
-  hold select and a chain of ten slew buffers in series along the SRAM's data pins.
+- `tile_column` slack: -3.1 ps at SS in `func` on one endpoint, a CDEF gather entry's mask into an
+  SRAM's write data, where run 55's ECO estimate read +10.1 ps. The partition's ECO now repairs to
+  25 ps (69facb3); no finished run has that stage yet.
+- `tile_column` clocks: clock-pin slew at typical 84.4 ps on 22 pins of one left-context gate
+  group; the tree hook sizes its groups on the placement estimate, and a second driver in the ECO
+  stage stopped its repair (EST-0104).
+- `pinnacle_ctx` slack and electrical: run 56's ECO setup repair made five hold cells on the seam
+  SRAM select net (-332.2 ps, 22 slew pins). The stage now gives them back their cells (69facb3);
+  no finished run of record has that stage yet. Under them, the top's worst paths are the
+  partitions' input ports through the top's port buffers (hold cells, 54 ps at SS), -32.4 ps on
+  the ECO's estimate with the cells given back.
+- `pinnacle_ctx` levels: open while the partition is not signed off.
+- Flat timing: setup as the top's, hold -0.8 ps at FF inside the partition copies (a partition's hold reads a
+  few ps worse flat than alone).
+- `make signoff` has not run end to end from a clean checkout in one go.
 - A useful-skew step in the ECO stage (scratch run 54) is not in the flow.
-- `make signoff` has not run end to end from a clean checkout in one go (run 55 stopped at the
-  top's global route).
 - Freedom from deadlock under the usage rules rests on an argument, the bench's random frames and a
   small model (runs/seam_deadlock_powerup.rst).
 
@@ -288,6 +286,19 @@ Each miss stands in `signoff/pending` with its figure and cause.
   flat design, most of them inside the partitions, so its port figures differ from the two levels'
   own (see `check-flat-timing`).
 - The via pitches of the grids above M6 come from notes and a windowed DRC, not from a full run.
+- The ECO stage's router counts markers that sign-off's routing check does not: run 55's partition
+  ECO held at 4,204 markers (spacing, end-of-line and shorts, many against `VSS`) through its last
+  50 iterations, about 50 minutes, where sign-off's check, which runs the router's checker afresh
+  on the same database, read 0. We have not read why.
+- The setup repair of the ECO stage turned five buffers into hold cells on run 56's top although
+  the hold cells were dont-use; the stage now puts such cells back (69facb3), but the repair's
+  reason for choosing them is not known.
+- A second driver for a slow gate group (the clock-pin slew miss) stopped the repair after it with
+  EST-0104 in the ECO stage, so the gate groups keep their size from the placement estimate.
+- Flat timing prints 269 pairs of warnings a corner and mode (`object 'NULL' not found`, `net
+  'NULL' not found`): the drivers that the timer lists as unannotated include output pins on no
+  net, and the check's count of their loads (`scripts/timing_inputs.tcl`) asks for the loads of a
+  null net, finds none and leaves them out, as it should; the warnings are noise.
 
 ## Requirements
 
