@@ -135,6 +135,14 @@ ECO_CAP_MARGIN := 10
 # routed. The partition's repair works to 25 ps.
 ECO_SETUP_MARGIN_tile_column := 25
 ECO_SETUP_MARGIN_pinnacle_ctx := 10
+# The ECO's hold repair works to this margin (ps). The partition's hold read 5 to 6 ps worse in flat
+# timing than alone (run 56: +4.7 ps at FF alone, -0.8 ps flat), and sign-off about 5 ps worse than
+# the ECO's estimate (run 55), so the partition keeps 15.
+ECO_HOLD_MARGIN_tile_column := 15
+ECO_HOLD_MARGIN_pinnacle_ctx := 10
+# After its guarded hold repair, the ECO repairs hold without the guard only at endpoints with at
+# least this much setup slack (ps).
+ECO_HOLD_SETUP_ROOM := 100
 
 define backend_rules
 $$($(1)_DIR)/cts.hash: $$($(1)_RESULTS)/3_place.odb FORCE
@@ -158,13 +166,15 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 # result is the routed database that the final stage takes.
 $$($(1)_DIR)/eco.hash: $$($(1)_RESULTS)/5_3_fillcell.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/grt.hash flow/scripts/eco.tcl constraints/$(1).sdc -s $(ECO_MAX_ENDPOINTS) -s $(ECO_WIRE_CAP_SCALE) \
-	  -s $(ECO_SLEW_MARGIN) -s $(ECO_CAP_MARGIN) -s $(ECO_SETUP_MARGIN_$(1))
+	  -s $(ECO_SLEW_MARGIN) -s $(ECO_CAP_MARGIN) -s $(ECO_SETUP_MARGIN_$(1)) -s $(ECO_HOLD_SETUP_ROOM) \
+	  -s $(ECO_HOLD_MARGIN_$(1))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/eco.hash
 	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl ECO_SOURCE=5_3_fillcell ECO_RESULT=5_route \
 	  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) ECO_WIRE_CAP_SCALE=$(ECO_WIRE_CAP_SCALE) \
 	  SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_$(1)) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN_$(1)) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
 
 # The finish stage connects the supply pins of do-not-touch cells before its own connection, which
 # skips them (flow/scripts/final_connect.tcl).

@@ -46,12 +46,13 @@ report_worst_slack -min
 
 set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-# Setup within SETUP_SLACK_MARGIN (ps) of met counts as a miss here, since sign-off's extraction
-# can read a few ps worse than this one.
+# Setup within SETUP_SLACK_MARGIN (ps) of met, or hold within HOLD_SLACK_MARGIN, counts as a miss
+# here, since sign-off's extraction can read a few ps worse than this one.
 set setup_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
-set near [expr {$setup_ps < $::env(SETUP_SLACK_MARGIN)}]
-puts [format "eco: %d endpoints miss setup or hold, %d pins miss slew or capacitance, worst setup %.1f ps" \
-  $misses $electrical $setup_ps]
+set hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
+set near [expr {$setup_ps < $::env(SETUP_SLACK_MARGIN) || $hold_ps < $::env(HOLD_SLACK_MARGIN)}]
+puts [format "eco: %d endpoints miss setup or hold, %d pins miss slew or capacitance, worst setup %.1f ps, hold %.1f ps" \
+  $misses $electrical $setup_ps $hold_ps]
 set repair_timing [expr {($misses > 0 || $near) && $misses <= $::env(ECO_MAX_ENDPOINTS)}]
 
 # ROUTER VIOLATIONS LEFT
@@ -215,15 +216,40 @@ if {$repair_timing} {
 
   # The hold repair keeps each fix clear of setup misses. On run 47's routed partition it left
   # scan_in[0] into its chain's first flop at -25.6 ps, a path with +237 ps of setup slack, after
-  # about 250 buffers that did not touch the path. A second pass without that guard mended every
-  # hold miss there in a scratch session and left setup exactly as it was (-79.3 ps, 123
-  # endpoints), so it runs whenever hold still misses, and the setup before and after it is printed.
+  # about 250 buffers that did not touch the path; a pass without that guard mended it. Over every
+  # endpoint such a pass also takes paths whose setup is tight: on run 56's routed top (a scratch
+  # run of this stage) it took setup from -32.4 ps to -79.2 ps. So the pass without the guard
+  # takes one endpoint at a time, and only those that still miss hold with at least
+  # ECO_HOLD_SETUP_ROOM ps of setup slack. The others are listed and left to sign-off.
   if {[sta::worst_slack_cmd min] < 0} {
     set setup_before [sta::worst_slack_cmd max]
     set tns_before [sta::total_negative_slack_cmd max]
-    repair_timing_helper -hold -allow_setup_violations
-    puts [format "eco: hold pass without the setup guard: setup %.1f ps to %.1f ps, TNS %.2f ns to %.2f ns" \
-      [expr {$setup_before * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+    # A path end lives only until the timer's next update, so the endpoint pins are taken first.
+    # get_property gives slacks in the constraints' unit, ps.
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0] {
+      lappend pins [$path pin]
+    }
+    set repaired 0
+    set left 0
+    foreach pin $pins {
+      set hold_slack [get_property $pin slack_min]
+      if {$hold_slack >= 0} {
+        continue
+      }
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack < $::env(ECO_HOLD_SETUP_ROOM)} {
+        puts [format "eco: hold %.1f ps left at %s, setup slack %.1f ps" $hold_slack [get_full_name $pin] $setup_slack]
+        incr left
+        continue
+      }
+      rsz::repair_hold_pin $pin 0.0 $hold_margin 1 0.2 100
+      incr repaired
+    }
+    puts [format "eco: hold pass without the setup guard on %d endpoints (%d left): setup %.1f ps to %.1f ps, TNS %.2f ns to %.2f ns" \
+      $repaired $left [expr {$setup_before * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
       [expr {$tns_before * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
   }
 }
