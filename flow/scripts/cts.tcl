@@ -421,12 +421,12 @@ if {[info exists ::env(CLOCK_GATE_LEAF_SINKS)]} {
   # The builder then takes only the clock roots and the gated nets left to it. Without the list
   # it would build a tree again below every buffer placed here. It clusters the gates, as macro
   # sinks, up to 94 um across by default, and the leaf wire to such a cluster gave a gate's clock
-  # pin 71 ps of slew at the slow corner, so their clusters keep to CLOCK_GATE_CLUSTER_SPAN.
+  # pin 71 ps of slew at the slow corner, so their clusters keep to the groups' span.
   # Its upper levels drove up to 129 ps of wire on the global route (run 26), so their wires are
   # cut at the repeat span too.
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -buf_list $::env(CTS_BUF_LIST) -clk_nets [lsort -unique $clock_nets] \
-    -macro_clustering_max_diameter $::env(CLOCK_GATE_CLUSTER_SPAN) \
+    -macro_clustering_max_diameter $::env(CLOCK_GATE_LEAF_SPAN) \
     -distance_between_buffers $::env(CLOCK_GATE_REPEAT_SPAN)]
 }
 

@@ -14,15 +14,9 @@ export CLOCK_RAIL_END_MARGIN = 0.3
 export MACRO_CLOCK_LEAD = 20
 # The registers behind each clock gate are split into groups of at most this many within this half
 # perimeter (um), each on a buffer of its own. One BUFx12f drives 32 registers and their wire in
-# about 50 ps with a slew under 40 ps at the slow corner, on the placement estimate. The router
-# takes a group's wire on M2 and M3, not on the estimate's M5: in run 55 a left-context group of
-# 32 registers within 30 um (clknet_gate_272) had 9 fF of wire and 4.0 kOhm, and read 84.4 ps of
-# clock-pin slew at typical against the 60 ps limit. A group spans at most 20 um, which shortens
-# the worst wire path by about a third and its RC by more than half.
+# about 50 ps with a slew under 40 ps at the slow corner, on the placement estimate.
 export CLOCK_GATE_LEAF_SINKS = 32
-export CLOCK_GATE_LEAF_SPAN = 20
-# The builder clusters the clock gates, as macro sinks, at most this far across (um).
-export CLOCK_GATE_CLUSTER_SPAN = 30
+export CLOCK_GATE_LEAF_SPAN = 30
 # A group buffer farther than this (um) from its gate's branch buffer is fed through a repeater.
 export CLOCK_GATE_REPEAT_SPAN = 60
 # The group buffers of one gate may arrive this far (ps) apart.
