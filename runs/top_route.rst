@@ -632,4 +632,18 @@ A cell that the setup repair turns into a hold cell now takes its former cell ag
 The stage was run again on run 56's routed top in a scratch folder up to that point: five cells
 went back, and the repair's estimate read -32.4 ps, whose worst path is ``col3_lr_req_valid``
 through its port buffer (``HB2xp67``, 54 ps at SS) into ``u_col3``: the partition's input setup
-arc, from the top's port budget. Run 57 takes the top again with that stage.
+arc, from the top's port budget.
+
+Run 58: the ECO stage of 69facb3 on run 56's top (scratch)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 58 ran the ECO stage of 69facb3 on run 56's routed top in a scratch copy of run 56's build
+folder, to be followed by the final report and the top's sign-off. The five hold cells went back
+to BUFx3 and the setup repair's estimate read -32.4 ps. Hold still missed after the guarded hold
+repair, and the pass without the setup guard then took setup to -79.2 ps (``eco: hold pass
+without the setup guard: setup -32.4 ps to -79.2 ps``). The stage changed 276 cells and routed
+1,174 nets again, and its router stood at 1,415 markers when the session's end stopped the run
+and the machine was replaced, so run 58 has no final report and no sign-off.
+
+The pass without the guard now takes one endpoint at a time, and only endpoints with at least
+100 ps of setup slack (4fc7360); the rest are listed in the stage's log and left to sign-off.
