@@ -83,7 +83,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/floorplan.hash
 
 $$($(1)_DIR)/place.hash: $$($(1)_RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $$@ $$($(1)_COMMON) $$($(1)_DIR)/floorplan.hash flow/$(1)/place.mk \
-	  flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl
+	  flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl $$(wildcard flow/$(1)/port_buffers.tcl)
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/place.hash
 	$$(call orfs,$(1),do-place)

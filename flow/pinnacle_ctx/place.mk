@@ -25,8 +25,10 @@ export GPL_KEEP_OVERFLOW = 0
 # 6.2 um west under u_col1), crowding the strip's horizontal tracks where its row write and CDEF
 # buffers stand, and the global route overflowed there (3,436). So every port buffer moves first
 # to the row edge under its pin (flow/scripts/port_buffers.tcl), and detailed placement spreads
-# them about their pins. The top's buffers are hold cells from buffer_ports and keep their cell
-# (PORT_BUFFER_CELL names the same one).
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
+# them about their pins. The top's input buffers are hold cells from buffer_ports and keep their
+# cell (PORT_BUFFER_CELL names the same one); its output buffers take PORT_OUTPUT_BUFFER_CELL
+# (flow/pinnacle_ctx/port_buffers.tcl).
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pinnacle_ctx/port_buffers.tcl
 export PORT_BUFFER_SPAN = 1
 export PORT_BUFFER_CELL = HB3xp67
+export PORT_OUTPUT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
