@@ -444,8 +444,8 @@ Known weaknesses
   partitions, and inputs that pass one buffer into a partition miss hold there.
 * Every partition input needs 40 to 60 ps of hold delay a bit. The partition's port buffers are
   the kit's ``HB3xp67`` (about 1,100), which the placement's port buffering takes since the flow
-  allows the hold cells, so each port path carries 60 to 70 ps of buffer delay at SS. The top's
-  output buffers are hold cells too.
+  allows the hold cells, so each port path carries 60 to 70 ps of buffer delay at SS. The flow
+  gives the top's output buffers BUFx4f since 07bbd70; run 59's layout has hold cells there.
 * ``seq_frame_start`` runs from a pin on the north edge to 2,048 left-context flops about 230 um
   away within its 500 ps budget. With its port buffer at the pin it meets setup (runs 31 and 32).
 * The via pitches of the grids above M6 come from notes and a windowed DRC, not from a full run.

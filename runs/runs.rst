@@ -106,6 +106,18 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 49  pinnacle_ctx 270d216      global rt.  -83.7     -10.63     -20.1      -         8,828    1,121     70.3     0         -     top_route
 49  pinnacle_ctx 270d216      final       -90.1     -3.38      -5.4       28        9,042    1,166     70.32    0         0     top_route
 49  pinnacle_ctx 270d216      sign-off    -90.1     -3.39      -5.4       -         9,042    1,166     70.32    0         0     top_route
+57  tile_column  69facb3 (4)  ECO         +18.0     -          -          -         -        -         -        -         5,909 partition_route
+58  pinnacle_ctx 69facb3      ECO         -79.2     -          -          -         -        -         -        -         1,415 top_route
+59  tile_column  9fac169 (4)  clock tree  -2.6      -0.01      -28.0      -         -        -         -        -         -     partition_route
+59  tile_column  32c861f (4)  clock tree  -13.0     -0.01      9.6        242       -        -         -        -         -     partition_route
+59  tile_column  32c861f (4)  global rt.  +36.6     0.00       2.2        18        55,466   8,289     52.04    0         -     partition_route
+59  tile_column  32c861f (4)  det. route  -17.8     -0.15      2.8        -         -        -         -        -         0     partition_route
+59  tile_column  32c861f (4)  final       +4.5      0.00       10.5       2,608     58,403   8,620     52.98    0         0     partition_route
+59  tile_column  32c861f (4)  sign-off    +4.5      -          10.5       -         58,403   8,620     52.98    0         0     partition_route
+59  pinnacle_ctx 32c861f      clock tree  +0.1      0.00       -9.6       -         -        -         -        -         -     top_route
+59  pinnacle_ctx 32c861f      global rt.  -71.6     -1.13      -8.3       -         8,803    1,115     70.17    0         -     top_route
+59  pinnacle_ctx 32c861f      det. route  -27.7     -0.60      -20.1      -         -        -         -        -         0     top_route
+59  pinnacle_ctx 32c861f      final       -15.4     -0.08      -20.0      -         9,691    1,207     70.21    0         0     top_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -217,3 +229,10 @@ final row counts the markers that the ECO's router left (4,204), where sign-off'
 its sign-off ran again with the current bench, and the top was built from its placement on run
 55's partition views; its top's tree row is the tree hook's report after its repair, and its
 detailed-route row is the ECO stage's reading of the extraction before its repair.
+Runs 57 and 58 were stopped by the session's end during their ECO routes, and the machine was then
+replaced with an empty build folder; their ECO rows give the repair's estimate of setup and the
+router's last count. Run 58 ran in a scratch copy of run 56's folder. Run 59 is ``make signoff`` on
+a clean clone of 4fc7360 with an empty build folder. Its first tree, at 9fac169, was withdrawn and
+the run started again from the tree at 32c861f (runs/partition_route.rst); every later row is of
+that flow. Its hold-buffer column for the partition's final row counts the ECO's new hold cells,
+and its top's detailed-route row is the ECO stage's reading of the extraction before its repair.

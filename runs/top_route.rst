@@ -647,3 +647,59 @@ and the machine was replaced, so run 58 has no final report and no sign-off.
 
 The pass without the guard now takes one endpoint at a time, and only endpoints with at least
 100 ps of setup slack (4fc7360); the rest are listed in the stage's log and left to sign-off.
+
+Run 59: the top on the partition of record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 59 (``make signoff`` on a clean clone, flow of 32c861f) built the top on its own partition's
+views. Placement, tree and global route came out as in run 56 (-71.6 ps at the global route,
+no overflow). The ECO stage read -27.7 ps of setup and -20.1 ps of hold on 786 endpoints of the
+extraction. Its setup repair gave two hold cells back their former cells and ended at -34.6 ps on
+its estimate. After the guarded hold repair, the pass without the guard took 67 endpoints and left
+14 with less than 100 ps of setup slack, all partition inputs::
+
+   eco: hold -20.1 ps left at u_col1/lr_rsp_ready, setup slack 42.5 ps
+   eco: hold pass without the setup guard on 67 endpoints (14 left): setup -34.6 ps to -34.6 ps, TNS -0.17 ns to -0.21 ns
+
+Its router reached 0 violations in six iterations. The final report read -15.4 ps of setup and
+-20.0 ps of hold at FF. The sign-off run read:
+
+=================================== ======================================================
+Item                                Run 59
+=================================== ======================================================
+Verdict                             SIGNOFF FAIL, 25 checks passed; failed ``electrical``
+                                    (its pending row had nothing under it; removed); open
+                                    ``slack`` and ``levels``
+Setup, SS ``func``                  -16.4 ps on 4 outputs (``colN_rw_ready`` behind
+                                    ``HB2xp67`` output buffers, 58 ps), -3.9 ps on 11 inputs
+                                    (``rw_data`` into the partitions); +109.0 ps TT,
+                                    +167.2 ps FF; ``shift`` met
+Hold                                +13.7 ps SS, +3.6 ps TT, -21.3 ps FF on 40 endpoints
+                                    (the partitions' ``*_rsp_ready`` and ``ctx_req_valid``
+                                    inputs from the top's ports), both modes
+Electrical                          met
+Clocks                              pass (14.3 ps clock-pin slew at typical, port registers
+                                    within 9.8 ps)
+Static drop (bump map of ff88f8c)   0.99% (limit 1.6%)
+Routing, DRC, LVS                   0 violations, pass, pass
+Cells, utilization, power           9,691, 70.21%, 422.4 mW for the block
+=================================== ======================================================
+
+Flat timing read setup -54.1 ps at SS inside ``u_col0`` (TNS -7.73 ns), met at the top's own
+endpoints (+10.3 ps), and hold met at both corners in both modes (+3.0 ps at FF in ``u_col1``). Its
+worst path is ``col0_rw_data[78]`` to ``u_col0/u_rw.head[103]``, through four hold cells: the top's
+hold buffer (``HB4xp67``, 109.5 ps), the top's port buffer (``HB3xp67``, 79.4 ps), the hold cell
+that the partition's ECO added at its 15 ps margin (``HB4xp67``, 125.2 ps) and the partition's port
+buffer (``HB3xp67``, 74.2 ps). Both levels pad the same input for hold, each against its own
+budget, and the flat path then misses setup. The top's own hold misses at the partition inputs do
+not appear flat.
+
+Two trials on run 59's routed top in a scratch session, on its extraction:
+
+* The 1,675 output buffers that were hold cells taken as BUFx4f: setup at the outputs met, worst
+  setup -5.0 ps (an ``rw_data`` input), output hold at least +51.8 ps. This is in the flow since
+  07bbd70.
+* Each of the 14 hold misses mended by the repair at that pin with no margin: hold met, but each
+  pin's hold cells cost about 108 ps of setup at SS (``u_col1/lr_rsp_ready`` from +42.3 to
+  -66.3 ps). The kit's hold cells are too coarse for these windows, so the stage's limit of 100 ps
+  of setup slack stays, and these misses stay open.

@@ -9,9 +9,10 @@ SRAM: each former 256x128 is two `fakeram_256x64` at one address, twelve per par
 
 <img src="doc/pinnacle_ctx_routed.png" alt="Routed top" width="480">
 
-The routed top of release 1.0 (run 36, `make image`): four partitions with 12 um channels, the
-top's logic and the seam SRAM pairs in the band above them, the north-east keep-out and the empty
-east sixth below it. The routed partition is in `doc/tile_column_routed.png`.
+The routed top of run 59 (`make image` on its final database): four partitions with 12 um
+channels, the top's logic and the seam SRAM pairs in the band above them, the north-east keep-out
+and the empty east sixth below it. The routed partition of the same run is in
+`doc/tile_column_routed.png`.
 
 ## Release 1.0: not signed off
 
@@ -127,7 +128,8 @@ With the bench of b07e4f0 the function checks pass at both levels (`signoff run 
 lock,design,bench,mutants,coverage`): mutants caught 28 of 30 and 19 of 20 in `tile_column`, 29 of
 30 and 20 of 20 in `pinnacle_ctx`, coverage unchanged. Port latencies and throughput are unchanged.
 
-The layout of the mended RTL took three runs (`runs/partition_route.rst`, `runs/top_route.rst`):
+The layout of the mended RTL took four runs that finished (`runs/partition_route.rst`,
+`runs/top_route.rst`); run 59 is the run of record:
 
 - Run 55, `make signoff` on a clean clone of 5db9738 with an empty build folder, built the
   partition (global route +36.6 ps, 0 overflow; detailed route 0 violations; its ECO's route ended
@@ -147,93 +149,106 @@ The layout of the mended RTL took three runs (`runs/partition_route.rst`, `runs/
   (0.99% VDD, 0.98% VSS). Its ECO's setup repair turned five slew buffers into hold cells against
   its dont-use list, and sign-off read -332.2 ps of setup and 22 slew pins on them (SIGNOFF FAIL, 25
   passed). The ECO now gives such cells back their former cells (69facb3).
+- Runs 57 and 58 (the ECO stage of 69facb3 on run 55's partition and on run 56's top) were stopped
+  by a session's end, and the machine was then replaced with an empty build folder.
+- Run 59, `make signoff` on a clean clone with an empty build folder, ran every stage of both
+  levels, both sign-off runs and every project check, and ended with `make` exit 2 (4 h 01 min).
+  It was started at 201a6e7 and restarted once, at its clock tree, at 32c861f, when a change of the
+  tree's gate groups (9fac169) was withdrawn; the flow before the tree is the same at both
+  commits, and every stage from the tree on ran once at 32c861f. Its partition's ECO repaired to
+  25 ps of setup and 15 ps of hold (4fc7360) and its router reached 0 violations. The partition
+  meets setup (+4.5 ps at SS) and hold at every corner; its verdict is SIGNOFF FAIL with 25 checks
+  passed, only because the `slack` row had nothing under it (now removed), with `clocks` open. The
+  top reads SIGNOFF FAIL with 25 checks passed for the same reason on its `electrical` row (now
+  removed), with `slack` and `levels` open. No ECO script or metal patch outside the flow exists
+  for these layouts: every change went through the flow's own stages.
 
 ## Targets and measured results
 
-Layout figures are of the mended RTL: the partition's database is run 55's (`make signoff` on a
-clean clone of 5db9738), signed off again in run 56 (`make signoff` at ff88f8c) with the current
-bench, and the top's is run 56's. Timing is at SS (0.63 V, 100 C) with the 5% derates unless a row says otherwise.
+Layout figures are of the mended RTL, from run 59 (`make signoff` on a clean clone, flow of
+32c861f, bench of b07e4f0). Timing is at SS (0.63 V, 100 C) with the 5% derates unless a row says
+otherwise.
 The release's figures (run 36) are in `doc/release_notes.rst`. The SRAMs' timing views are typical
 only, so every timing figure is an estimate.
 
 | Target | Limit | Measured | Run, source |
 | --- | --- | --- | --- |
-| CDEF accesses per 1,000 cycles | >= 1000 | 1231 | bench `+test=workload`, sign-off `bench` |
-| Restoration accesses per 1,000 cycles | >= 1000 | 1470 | bench `+test=workload` |
-| Context updates per 1,000 cycles | >= 500 | 500 | bench `+test=workload` |
+| CDEF accesses per 1,000 cycles | >= 1000 | 1230 | run 59, bench `+test=workload`, sign-off `bench` |
+| Restoration accesses per 1,000 cycles | >= 1000 | 1472 | run 59, bench `+test=workload` |
+| Context updates per 1,000 cycles | >= 500 | 500 | run 59, bench `+test=workload` |
 | Context / CDEF / restoration read latency (cycles) | <= 5 (plan 4 / 5 / 5) | 4 / 5 / 5 (seam words 5) | bench, every run |
-| Other port counts (cycles): write to read, seam write to a waiting read, APB access, first APB access after its reset, first core acceptance after a core reset | 6, 8 (first seam row after a frame start; 9 for later rows), 1, 3, 45 to 50 (interface document, Port latency) | 6, 8 (first seam row only), 1, 3, 47 to 49 | bench of b07e4f0 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 28 / 19, pinnacle_ctx 29 / 20 (survivors 5, 29, 105 and 27; runs/mutants.rst) | bench of b07e4f0, sign-off `mutants` |
-| Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | bench of b07e4f0, sign-off `coverage` |
-| Partition cells (synthesis) | plan 52,000 (size check to 78,000; statement estimate 26,000) | 51,595 | run 55, sign-off `size` |
-| Top cells, own logic | plan 4,000 (size check to 6,000; statement estimate 10,000) | 3,397 (3,677 with buffers and ties) | run 56, sign-off `size` |
-| Partition die / core | 38,000 um2 at most | 36,233 um2 (156.2 x 231.9 um) | run 55 |
-| Top die | 223,000 um2 at most, 3:1 | 801.1 x 267.0 um, 213,915 um2 | run 56 |
-| Partition utilization (routed) | 53% +- 1 | 52.25% | run 55, `check-utilization` |
-| Partition setup WNS | >= 0 | `func`: -3.1 ps SS (open; 1 of 20,855 endpoints), +108.2 ps TT, +151.5 ps FF; `shift`: met at every corner | run 55's database, sign-off `slack` of run 56 |
-| Partition hold WNS | >= 0 | +23.6 ps SS, +15.0 ps TT, +4.7 ps FF, both modes | run 55's database, sign-off `slack` of run 56 |
-| Top setup WNS | >= 0 | `func`: -332.2 ps SS (open; 55 of 4,569 endpoints, TNS -5.21 ns, through five hold cells that the ECO's setup repair made), +4.7 ps TT, +127.7 ps FF; `shift`: met at every corner | run 56, sign-off `slack` |
-| Top hold WNS | >= 0 | +13.0 ps SS, +18.5 ps TT, +1.5 ps FF, both modes | run 56, sign-off `slack` |
-| Flat timing (top with its four partition copies) | >= 0 | setup -332.2 ps at SS in `func` (open, the top's path above), met in `shift`; hold -0.8 ps at FF in both modes (open, inside the partition copies) | run 56, `check-flat-timing` |
-| Slew / capacitance at SS | 320 ps / Liberty | partition: met (run 56); top: 22 slew pins (474 ps) and one capacitance pin, on the five hold cells' nets (fails, run 56) | sign-off `electrical` |
-| Static IR drop, partition | <= 0.4% each rail | 0.29% (run 56) | sign-off `ir` |
-| Static IR drop, top | <= 1.6% each rail | 0.99% VDD, 0.98% VSS, from the bump map of ff88f8c | run 56, sign-off `ir` |
-| Clock-pin slew at typical / port-register offset | 60 ps / 50 ps | partition 84.4 ps (fails, 22 pins of one left-context gate group) / within 49.4 ps; top 13.3 ps / within 14.0 ps (run 56) | sign-off `clocks` |
-| Partition insertion delay and skew | - | mean arrival 371 ps at SS and 243 ps at FF, skew 88.0 ps | run 55, sign-off `clocks` figures |
-| Hold buffers, partition | a few hundred (review's aim) | 242 after the tree, 18 more at the global route and 26 in the ECO (10,473 in run 22) | run 55 |
-| Router violations, DRC, LVS | 0, pass, pass | partition 0, pass, pass; top 0, pass, pass (run 56) | sign-off `routing`, `drc`, `lvs` |
-| SLVT share | <= 35% | 11.08% partition, 7.19% top (run 56) | `check-slvt-*` |
-| Power at typical on the workload | - | 96.08 mW a partition, 422.6 mW the block (run 56) | sign-off `power` |
-| Scan chains | 8 a partition, 2 in the top | 8 a partition, shifted on the final netlist (`scan-shift-tile_column` passes); 34 chains through the top shifted on the final netlists (`scan-shift-pinnacle_ctx` passes) | `scan-shift-*`, `check-floorplan-final-*` |
+| Other port counts (cycles): write to read, seam write to a waiting read, APB access, first APB access after its reset, first core acceptance after a core reset | 6, 8 (first seam row after a frame start; 9 for later rows), 1, 3, 45 to 50 (interface document, Port latency) | 6, 8 (first seam row only), 1, 3, 47 to 49 | bench of b07e4f0, run 59 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile_column 28 / 19, pinnacle_ctx 29 / 20 (survivors 5, 29, 105 and 27; runs/mutants.rst) | run 59, sign-off `mutants` |
+| Coverage, lines / branches | >= 90% | tile_column 100% / 100%, pinnacle_ctx 99.2% / 99.7% | run 59, sign-off `coverage` |
+| Partition cells (synthesis) | plan 52,000 (size check to 78,000; statement estimate 26,000) | 51,595 | run 59, sign-off `size` |
+| Top cells, own logic | plan 4,000 (size check to 6,000; statement estimate 10,000) | 3,397 (3,677 with buffers and ties) | run 59, sign-off `size` |
+| Partition die / core | 38,000 um2 at most | 36,233 um2 (156.2 x 231.9 um) | run 59 |
+| Top die | 223,000 um2 at most, 3:1 | 801.1 x 267.0 um, 213,915 um2 | run 59 |
+| Partition utilization (routed) | 53% +- 1 | 52.98% | run 59, `check-utilization` |
+| Partition setup WNS | >= 0 | `func`: +4.5 ps SS, +107.4 ps TT, +160.4 ps FF; `shift`: met at every corner | run 59, sign-off `slack` |
+| Partition hold WNS | >= 0 | +31.3 ps SS, +21.0 ps TT, +10.5 ps FF, both modes | run 59, sign-off `slack` |
+| Top setup WNS | >= 0 | `func`: -16.4 ps SS (open; 4 outputs `colN_rw_ready` behind hold-cell output buffers, and -3.9 ps on 11 `rw_data` inputs), +109.0 ps TT, +167.2 ps FF; `shift`: met at every corner | run 59, sign-off `slack` |
+| Top hold WNS | >= 0 | +13.7 ps SS, +3.6 ps TT, -21.3 ps FF (open; 40 partition inputs from the top's ports), both modes | run 59, sign-off `slack` |
+| Flat timing (top with its four partition copies) | >= 0 | setup -54.1 ps at SS in `func` (open, inside `u_col0` on a row-write input with hold cells from both levels; the top's own endpoints +10.3 ps), met in `shift`; hold met in both modes (+3.0 ps at FF) | run 59, `check-flat-timing` |
+| Slew / capacitance at SS | 320 ps / Liberty | met at both levels | run 59, sign-off `electrical` |
+| Static IR drop, partition | <= 0.4% each rail | 0.29% | run 59, sign-off `ir` |
+| Static IR drop, top | <= 1.6% each rail | 0.99%, from the bump map of ff88f8c | run 59, sign-off `ir` |
+| Clock-pin slew at typical / port-register offset | 60 ps / 50 ps | partition 81.5 ps (fails, 25 pins, worst on a left-context gate group) / within 48.3 ps; top 14.3 ps / within 9.8 ps | run 59, sign-off `clocks` |
+| Partition insertion delay and skew | - | mean arrival 371 ps at SS and 243 ps at FF, skew 87.5 ps | run 59, sign-off `clocks` figures |
+| Hold buffers, partition | a few hundred (review's aim) | 242 after the tree, 18 more at the global route and 2,608 in the ECO, whose hold repair works to 15 ps (10,473 in run 22) | run 59 |
+| Router violations, DRC, LVS | 0, pass, pass | partition 0, pass, pass; top 0, pass, pass | run 59, sign-off `routing`, `drc`, `lvs` |
+| SLVT share | <= 35% | 10.70% partition, 9.84% top | run 59, `check-slvt-*` |
+| Power at typical on the workload | - | 96.0 mW a partition, 422.4 mW the block | run 59, sign-off `power` |
+| Scan chains | 8 a partition, 2 in the top | 8 a partition, shifted on the final netlist (`scan-shift-tile_column` passes); 34 chains through the top shifted on the final netlists (`scan-shift-pinnacle_ctx` passes) | run 59, `scan-shift-*`, `check-floorplan-final-*` |
 
 ## Closed
 
-Figures of the mended RTL are from run 56 (run 55's partition database) unless a line says
-otherwise; older lines name their run.
+Figures of the mended RTL are from run 59 unless a line says otherwise; older lines name their run.
 
 - The seam deadlock of VF4 (5db9738) and the power-up configuration of VF5 (core reset minimum 16
-  cycles), each with bench tests that fail before the mend and pass after it; the partition's and
-  the top's sign-off runs of run 56 ran that bench (bench, coverage, mutants, gate-level
-  simulation pass at both levels).
-- The top of the mended RTL routes: its port buffers stand at their pins (8961f97), the global
-  route has no overflow, the detailed route and the ECO's route end with 0 violations, and
-  routing, DRC, LVS, clocks and static drop (0.99% VDD, 0.98% VSS from the bump map of ff88f8c)
-  pass at sign-off; `bump-sources`, the top's final floorplan check, SLVT, clock report, scan shift
-  and the macro check pass.
-- The partition: slew, capacitance and fanout pass, the final floorplan check passes with its
-  scan-order item, hold is met at every corner with 286 hold buffers in all (the review's few
-  hundred), static drop 0.29%.
-- Hold at the top is met at every corner in both modes (+1.5 ps at FF).
+  cycles), each with bench tests that fail before the mend and pass after it; both sign-off runs
+  of run 59 ran that bench (bench, coverage, mutants, gate-level simulation pass at both levels).
+- The partition meets setup (+4.5 ps at SS) and hold (+10.5 ps at FF) at every corner in both
+  modes, with slew, capacitance and fanout, static drop (0.29%), routing, DRC and LVS passing, and
+  its final floorplan check, utilization (52.98%), SLVT, clock report and scan shift pass.
+- The top routes with no global-route overflow and 0 router violations, and routing, DRC, LVS,
+  electrical, clocks and static drop (0.99% from the bump map of ff88f8c) pass at sign-off;
+  `bump-sources`, the top's final floorplan check, SLVT, clock report, scan shift and the macro
+  check pass.
+- Flat hold is met at both corners in both modes (+3.0 ps at FF inside `u_col1`; run 56 read
+  -0.8 ps), with the partition's ECO hold margin of 15 ps.
+- `make signoff` runs both levels from a clean clone with an empty build folder through every
+  stage, both sign-off runs and every project check (run 59, one restart at its clock tree).
+- The ECO stage puts back cells that its setup repair turned into hold cells (two at run 59's
+  top), and its pass without the setup guard takes only endpoints with 100 ps of setup slack.
 - CI holds the top's floorplan and grid to the north-east keep-out (`check-floorplan-early-pinnacle_ctx`
   on the top's floorplan database; it fails on a strap piece and a buffer put into the corner).
-- The ECO stage can run again on its own source database: its route writes its own report (69facb3).
 - The partition's gated branches do not cross an SRAM stack, and its port registers stand within
-  49.4 ps of their mean (bar 50 ps).
+  48.3 ps of their mean (bar 50 ps).
 - Views of both levels, one session a corner, with the shift arcs kept under `test_mode`, and
-  the hand-off folders of both levels (run 56).
-- `make signoff` builds both levels, resumes by content stamps, and prints a verdict for each level
-  and check; `runs/signoff.csv` holds its record.
-- The cell-count rows are gone; the plan's sizes stand in the limits.
+  the hand-off folders of both levels (run 59).
+- `make signoff` resumes by content stamps and prints a verdict for each level and check;
+  `runs/signoff.csv` holds its record (run 59).
 
 ## Open
 
-Each miss stands in `signoff/pending` with its figure and cause.
+Each miss stands in `signoff/pending` with its figure and cause. Neither level is signed off.
 
-- `tile_column` slack: -3.1 ps at SS in `func` on one endpoint, a CDEF gather entry's mask into an
-  SRAM's write data, where run 55's ECO estimate read +10.1 ps. The partition's ECO now repairs to
-  25 ps (69facb3); no finished run has that stage yet.
-- `tile_column` clocks: clock-pin slew at typical 84.4 ps on 22 pins of one left-context gate
-  group; the tree hook sizes its groups on the placement estimate, and a second driver in the ECO
-  stage stopped its repair (EST-0104).
-- `pinnacle_ctx` slack and electrical: run 56's ECO setup repair made five hold cells on the seam
-  SRAM select net (-332.2 ps, 22 slew pins). The stage now gives them back their cells (69facb3);
-  no finished run of record has that stage yet. Under them, the top's worst paths are the
-  partitions' input ports through the top's port buffers (hold cells, 54 ps at SS), -32.4 ps on
-  the ECO's estimate with the cells given back.
+- `tile_column` clocks: clock-pin slew at typical 81.5 ps on 25 pins, worst on a left-context gate
+  group of 32 registers whose M2 and M3 wire is resistive. Smaller groups (20 um, 9fac169) left a
+  hold miss of -28.0 ps after the tree, and a second driver in the ECO stage stopped its repair
+  (EST-0104), so neither is in the flow.
+- `pinnacle_ctx` slack: setup -16.4 ps at SS on the four `colN_rw_ready` outputs behind hold-cell
+  output buffers; the flow gives those buffers BUFx4f since 07bbd70 (in a scratch session on run
+  59's top this met the outputs and left -5.0 ps on `rw_data` inputs), and no run of record has
+  that placement yet. Hold -21.3 ps at FF on 40 partition inputs from the top's ports
+  (`*_rsp_ready`, `ctx_req_valid`), with 26 to 43 ps of setup slack; one of the kit's hold cells
+  there cost about 108 ps of setup at SS, and flat timing reads these paths met.
 - `pinnacle_ctx` levels: open while the partition is not signed off.
-- Flat timing: setup as the top's, hold -0.8 ps at FF inside the partition copies (a partition's hold reads a
-  few ps worse flat than alone).
-- `make signoff` has not run end to end from a clean checkout in one go.
+- Flat timing: setup -54.1 ps at SS inside the partition copies on row-write inputs, where the top
+  and the partition each add a hold cell (HB4xp67, 110 to 125 ps at SS) to the same input.
+- The hold margin of the partition's ECO (15 ps) added 2,608 hold cells, against the review's aim
+  of a few hundred hold buffers.
 - A useful-skew step in the ECO stage (scratch run 54) is not in the flow.
 - Freedom from deadlock under the usage rules rests on an argument, the bench's random frames and a
   small model (runs/seam_deadlock_powerup.rst).
@@ -261,8 +276,9 @@ Each miss stands in `signoff/pending` with its figure and cause.
 - The top's hold at FF on input ports that pass one buffer into a partition: at the release the
   top's delay chain scaled from SS to FF unlike the partition's clock. Since 1d9cd3e the chain
   meets the partitions at both corners on the estimate (run 42), but with views that carry the
-  partition's variation the `*_rsp_ready` pins still missed hold at FF (-9.9 ps) and setup at SS
-  (-32.5 ps) on run 36's partition, which the response buffers of dcd00f4 address.
+  partition's variation the `*_rsp_ready` pins still miss hold at FF (-21.3 ps in run 59, with 26
+  to 43 ps of setup slack at SS), where flat timing reads them met. The kit's hold cells are too
+  coarse for that window: on run 59's top one repair at such a pin cost about 108 ps of setup.
 - The ECO stage estimates the nets that it changes from a global route made in its session, 12 to
   17% light in wire capacitance on the median, which it scales by 1.15; on run 32 it read -27.8 ps
   where the extraction after its route read -43.1 ps, and 19 pins stayed over the slew limit. It
@@ -280,8 +296,12 @@ Each miss stands in `signoff/pending` with its figure and cause.
 - Every partition input needs 40 to 60 ps of hold delay a bit, because its minimum delay of 0
   counts from a reference register and the derates apply below the common clock point. The
   partition's port buffers are the kit's hold cells for that reason.
-- The top's output ports are driven through the kit's hold cells too (`HB2xp67` on `scan_out[16]`,
-  65 ps at SS), which costs output setup where a partition output uses its whole budget.
+- In run 59's layout the top's output ports are driven through the kit's hold cells (`HB2xp67`, 58
+  ps at SS on `col1_rw_ready`), which costs output setup where a partition output uses its whole
+  budget; the flow gives them BUFx4f since 07bbd70.
+- Both levels add hold delay to the same partition inputs, each against its own budget: in run 59
+  a row-write input passed the top's hold cell, its port buffer, the partition's ECO hold cell and
+  the partition's port buffer (about 390 ps at SS), and flat timing missed setup by 54.1 ps there.
 - Flat timing judges each port of the top against the mean clock arrival of every register in the
   flat design, most of them inside the partitions, so its port figures differ from the two levels'
   own (see `check-flat-timing`).
@@ -289,13 +309,13 @@ Each miss stands in `signoff/pending` with its figure and cause.
 - The ECO stage's router counts markers that sign-off's routing check does not: run 55's partition
   ECO held at 4,204 markers (spacing, end-of-line and shorts, many against `VSS`) through its last
   50 iterations, about 50 minutes, where sign-off's check, which runs the router's checker afresh
-  on the same database, read 0. We have not read why.
-- The setup repair of the ECO stage turned five buffers into hold cells on run 56's top although
-  the hold cells were dont-use; the stage now puts such cells back (69facb3), but the repair's
-  reason for choosing them is not known.
+  on the same database, read 0. We have not read why. Run 59's partition ECO reached 0 markers.
+- The setup repair of the ECO stage turned buffers into hold cells on the top (five in run 56,
+  two in run 59) although the hold cells were dont-use; the stage now puts such cells back
+  (69facb3), but the repair's reason for choosing them is not known.
 - A second driver for a slow gate group (the clock-pin slew miss) stopped the repair after it with
   EST-0104 in the ECO stage, so the gate groups keep their size from the placement estimate.
-- Flat timing prints 269 pairs of warnings a corner and mode (`object 'NULL' not found`, `net
+- Flat timing prints about 270 pairs of warnings a corner and mode (`object 'NULL' not found`, `net
   'NULL' not found`): the drivers that the timer lists as unannotated include output pins on no
   net, and the check's count of their loads (`scripts/timing_inputs.tcl`) asks for the loads of a
   null net, finds none and leaves them out, as it should; the warnings are noise.
