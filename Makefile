@@ -143,6 +143,12 @@ ECO_HOLD_MARGIN_pinnacle_ctx := 10
 # After its guarded hold repair, the ECO repairs hold without the guard only at endpoints with at
 # least this much setup slack (ps).
 ECO_HOLD_SETUP_ROOM := 100
+# The partition's ECO splits each clock leaf net whose clock pins read over this slew (ps) at SS on
+# its extraction (flow/scripts/eco.tcl, CLOCK LEAVES). On run 55's partition the ECO's extraction
+# read 76.9 ps at SS where sign-off read 84.4 ps at typical on the same group, so the bound sits
+# 10 ps below the 60 ps limit. The top's clock pins meet the limit, and its ECO splits none.
+ECO_CLOCK_SLEW_tile_column := 50
+ECO_CLOCK_SLEW_pinnacle_ctx :=
 
 define backend_rules
 $$($(1)_DIR)/cts.hash: $$($(1)_RESULTS)/3_place.odb FORCE
@@ -167,14 +173,15 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 $$($(1)_DIR)/eco.hash: $$($(1)_RESULTS)/5_3_fillcell.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/grt.hash flow/scripts/eco.tcl constraints/$(1).sdc -s $(ECO_MAX_ENDPOINTS) -s $(ECO_WIRE_CAP_SCALE) \
 	  -s $(ECO_SLEW_MARGIN) -s $(ECO_CAP_MARGIN) -s $(ECO_SETUP_MARGIN_$(1)) -s $(ECO_HOLD_SETUP_ROOM) \
-	  -s $(ECO_HOLD_MARGIN_$(1))
+	  -s $(ECO_HOLD_MARGIN_$(1)) -s "$(ECO_CLOCK_SLEW_$(1))"
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/eco.hash
 	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl ECO_SOURCE=5_3_fillcell ECO_RESULT=5_route \
 	  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) ECO_WIRE_CAP_SCALE=$(ECO_WIRE_CAP_SCALE) \
 	  SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
-	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN_$(1)) RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_$(1)) \
+	  RUN_LOG_NAME_STEM=5_4_eco,$(BACKEND_CORES))
 
 # The finish stage connects the supply pins of do-not-touch cells before its own connection, which
 # skips them (flow/scripts/final_connect.tcl).

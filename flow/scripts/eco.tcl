@@ -55,6 +55,44 @@ puts [format "eco: %d endpoints miss setup or hold, %d pins miss slew or capacit
   $misses $electrical $setup_ps $hold_ps]
 set repair_timing [expr {($misses > 0 || $near) && $misses <= $::env(ECO_MAX_ENDPOINTS)}]
 
+# CLOCK LEAVES
+# The tree hook sizes its gate groups on the placement estimate, and a group's routed leaf wire can
+# be much slower: in run 59 one BUFx12f (clknet_gate_272) drove 32 left-context registers through
+# 9 fF and 4.0 kOhm of M2 and M3 wire, 16 ps at its output and 81.5 ps of clock-pin slew at the
+# farthest registers at typical, against the 60 ps limit. When ECO_CLOCK_SLEW is set, each net of
+# the tree (clknet_*) with one buffer driving only register and gate clock pins, any of them over
+# ECO_CLOCK_SLEW ps at the slow corner on this extraction, is chosen here and split after the
+# repairs below: its sinks divide at the median along the longer side of their box, and the half
+# whose centre lies farther from the driver moves to a second driver of the same cell on the same
+# input net, placed at that centre. The split comes after the repairs, since a repair run after it
+# stopped with EST-0104 (inconsistent parasitics state) on run 55's routed partition; no repair
+# times the split nets, which sign-off times.
+set splits {}
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+  set bound $::env(ECO_CLOCK_SLEW)
+  foreach sta_net [get_nets -quiet clknet_*] {
+    set drivers [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set sinks {}
+    set worst 0.0
+    set clock_pins_only 1
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
+      if {![get_property $pin is_clock]} {
+        set clock_pins_only 0
+        break
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lappend sinks [get_full_name $pin]
+    }
+    if {$clock_pins_only && [llength $sinks] >= 4 && $worst > $bound} {
+      lappend splits [list [get_full_name $sta_net] [get_full_name [get_cells -of_objects $drivers]] $sinks $worst]
+    }
+  }
+}
+puts "eco: [llength $splits] clock nets over the clock sink slew bound"
+
 # ROUTER VIOLATIONS LEFT
 # The detailed route can end with a few violations that its last iterations do not move (run 32:
 # a short and a spacing miss on M3 between two signal nets and the supply straps stood through
@@ -88,7 +126,7 @@ close $channel
 set drc_nets [lsort -unique $drc_nets]
 puts "eco: the detailed route left violations on [llength $drc_nets] signal nets"
 
-if {!$repair_timing && $electrical == 0 && ![llength $drc_nets]} {
+if {!$repair_timing && $electrical == 0 && ![llength $drc_nets] && ![llength $splits]} {
   puts "eco: the database is written unchanged"
   # The cells that the tree and the repairs added get their supply pins here as on the repaired
   # path (run 30: 1,882 supply pins on no net when this stage wrote its source unchanged).
@@ -253,6 +291,102 @@ if {$repair_timing} {
       [expr {$tns_before * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
   }
 }
+# SPLIT OF THE CLOCK NETS CHOSEN ABOVE
+proc db_pin {name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for the clock pin $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco: no clock pin $name"
+  }
+  return $iterm
+}
+set count 0
+foreach split $splits {
+  lassign $split net_name driver_name sink_names worst
+  set net [$block findNet $net_name]
+  set driver [$block findInst $driver_name]
+  if {$net eq "NULL" || $driver eq "NULL"} {
+    error "eco: the clock net $net_name or its driver $driver_name has no database object"
+  }
+  set master [$driver getMaster]
+  set input_net "NULL"
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  if {$input_net eq "NULL"} {
+    error "eco: the clock buffer $driver_name has no input net"
+  }
+  set placed {}
+  set x_low 1e12
+  set x_high -1e12
+  set y_low 1e12
+  set y_high -1e12
+  foreach name $sink_names {
+    set iterm [db_pin $name]
+    if {[$iterm getNet] ne $net} {
+      error "eco: $name is no longer on $net_name"
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend placed [list $iterm $x $y]
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 1 : 2}]
+  set placed [lsort -integer -index $axis $placed]
+  set half [expr {[llength $placed] / 2}]
+  set parts [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]]
+  set driver_box [$driver getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set centres {}
+  set distances {}
+  foreach part $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $part {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set centre_x [expr {$sum_x / [llength $part]}]
+    set centre_y [expr {$sum_y / [llength $part]}]
+    lappend centres [list $centre_x $centre_y]
+    lappend distances [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+  }
+  set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+  incr count
+  set new_inst [odb::dbInst_create $block $master "eco_clkbuf_$count"]
+  set new_net [odb::dbNet_create $block "eco_clknet_$count"]
+  $new_net setSigType CLOCK
+  foreach iterm [$new_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $new_net
+    }
+  }
+  foreach entry [lindex $parts $far] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  lassign [lindex $centres $far] centre_x centre_y
+  $new_inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  $new_inst setPlacementStatus PLACED
+  puts [format "eco: clock net %s (%d sinks, %.1f ps at SS) split, %d sinks to eco_clkbuf_%d" \
+    $net_name [llength $sink_names] $worst [llength [lindex $parts $far]] $count]
+}
+puts "eco: $count clock nets split"
+
 # LEGALIZATION OF THE NEW AND RESIZED CELLS
 # Every cell that the repair left as it was (same footprint, place and orientation) is LOCKED
 # while the placer legalizes, so that only the cells that the repair added, resized or moved can
