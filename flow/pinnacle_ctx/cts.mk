@@ -16,9 +16,14 @@ export CLOCK_LEAF_SPAN = 20
 
 # CLOCK BALANCE
 # The mean of the top's registers comes this far (ps) after the middle of the clock-tree paths of
-# the partition view at the slow corner, and the seam SRAMs this far ahead of the partitions'
-# earliest registers.
-export CLOCK_TOP_OFFSET = 0
+# the partition view, at both corners on the placement estimate, and the seam SRAMs this far ahead
+# of the partitions' earliest registers. The routed tree comes earlier than its estimate: in run 59
+# the balance read the registers 7.0 ps (SS) and 5.2 ps (FF) before the partitions' middle after
+# the tree, and 22.6 and 22.4 ps before it at sign-off. With the input budgets counting from the
+# registers' mean, that put hold at FF 21.3 ps short on the partitions' response-ready inputs, and
+# the ECO's hold cells on row-write data inputs cost up to 110 ps of setup at SS. The offset puts
+# the routed registers at the partitions' middle.
+export CLOCK_TOP_OFFSET = 22
 export CLOCK_SRAM_LEAD = 20
 # The registers' chains take stages that drive this much wire (um) beside compact ones, so that
 # they meet the partitions at the fast corner as well (flow/pinnacle_ctx/post_cts.tcl). On run 36's
