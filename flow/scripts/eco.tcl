@@ -84,10 +84,11 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
         break
       }
       set worst [expr {max($worst, [get_property $pin slew_max])}]
-      lappend sinks [get_full_name $pin]
+      lappend sinks [sta::sta_to_db_pin $pin]
     }
     if {$clock_pins_only && [llength $sinks] >= 4 && $worst > $bound} {
-      lappend splits [list [get_full_name $sta_net] [get_full_name [get_cells -of_objects $drivers]] $sinks $worst]
+      lappend splits [list [sta::sta_to_db_net $sta_net] [sta::sta_to_db_inst [get_cells -of_objects $drivers]] \
+        $sinks $worst]
     }
   }
 }
@@ -292,26 +293,14 @@ if {$repair_timing} {
   }
 }
 # SPLIT OF THE CLOCK NETS CHOSEN ABOVE
-proc db_pin {name} {
-  set slash [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance for the clock pin $name"
-  }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "eco: no clock pin $name"
-  }
-  return $iterm
-}
 set count 0
 foreach split $splits {
-  lassign $split net_name driver_name sink_names worst
-  set net [$block findNet $net_name]
-  set driver [$block findInst $driver_name]
-  if {$net eq "NULL" || $driver eq "NULL"} {
-    error "eco: the clock net $net_name or its driver $driver_name has no database object"
+  lassign $split net driver sinks worst
+  if {$net eq "NULL" || $driver eq "NULL" || "NULL" in $sinks} {
+    error "eco: a clock net over the bound, its driver or a sink has no database object"
   }
+  set net_name [$net getName]
+  set driver_name [$driver getName]
   set master [$driver getMaster]
   set input_net "NULL"
   foreach iterm [$driver getITerms] {
@@ -327,10 +316,9 @@ foreach split $splits {
   set x_high -1e12
   set y_low 1e12
   set y_high -1e12
-  foreach name $sink_names {
-    set iterm [db_pin $name]
+  foreach iterm $sinks {
     if {[$iterm getNet] ne $net} {
-      error "eco: $name is no longer on $net_name"
+      error "eco: a clock pin of $net_name is no longer on it after the repairs"
     }
     set box [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -383,7 +371,7 @@ foreach split $splits {
   $new_inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
   $new_inst setPlacementStatus PLACED
   puts [format "eco: clock net %s (%d sinks, %.1f ps at SS) split, %d sinks to eco_clkbuf_%d" \
-    $net_name [llength $sink_names] $worst [llength [lindex $parts $far]] $count]
+    $net_name [llength $sinks] $worst [llength [lindex $parts $far]] $count]
 }
 puts "eco: $count clock nets split"
 
