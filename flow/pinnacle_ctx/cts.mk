@@ -35,6 +35,10 @@ export CLOCK_WIRE_STAGE_SPAN = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# A port buffer into a partition that the setup repair resizes takes its former cell again where
+# the partition pin keeps less than this hold slack (ps) at FF on the estimate
+# (flow/pinnacle_ctx/post_cts.tcl).
+export PORT_HOLD_ROOM = 30
 # Timing repair copied a clock gate in run 18 and hung the copy on the scan enable without a
 # buffer, which read 909 ps of slew there. No gate is copied.
 export SKIP_GATE_CLONING = 1

@@ -707,7 +707,74 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# PORT BUFFERS INTO THE PARTITIONS
+# A top input that reaches a partition pin through buffers alone has only the port buffer, a hold
+# cell, to trade: the setup repair speeds such a path only by taking a faster cell, which costs
+# about 1 ps of hold at FF for each 1.7 ps of setup at SS. On the scratch top of this offset the
+# repair took col3_lr_rsp_ready's HB3xp67 (24.5 ps at FF) to HB1xp67 (10.9 ps), and hold there read
+# -11.4 ps at FF routed with 48.9 ps of setup at SS. So each buffer of such a chain that the repair
+# resizes takes its former cell again where the partition pin is left with less than
+# PORT_HOLD_ROOM ps of hold slack on this estimate, which read hold 16 ps better than the routed
+# top in run 59.
+proc partition_input_chains {block} {
+  set chains {}
+  foreach entry $::partition_clock_pins {
+    foreach iterm [[$block findInst [lindex $entry 0]] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set buffers {}
+      while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          set buffers {}
+          break
+        }
+        set inst [$driver getInst]
+        set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+        if {![llength $cell] || ![[lindex $cell 0] is_buffer]} {
+          set buffers {}
+          break
+        }
+        lappend buffers $inst
+        set net [[lindex [lsearch -all -inline -not [lmap input [$inst getITerms] \
+          {expr {[$input isInputSignal] ? $input : ""}}] ""] 0] getNet]
+      }
+      if {[llength $buffers] && $net ne "NULL" && [llength [$net getBTerms]]} {
+        lappend chains [list $iterm $buffers]
+      }
+    }
+  }
+  return $chains
+}
+set port_masters {}
+foreach chain [partition_input_chains $block] {
+  foreach inst [lindex $chain 1] {
+    dict set port_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
 repair_timing_helper -setup
+set restored 0
+set resized 0
+foreach chain [partition_input_chains $block] {
+  lassign $chain iterm buffers
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  foreach inst $buffers {
+    set name [$inst getName]
+    if {![dict exists $port_masters $name] || [dict get $port_masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr resized
+    if {[get_property $pin slack_min] < $::env(PORT_HOLD_ROOM)} {
+      sta::replace_cell_cmd [get_cells $name] [lindex [get_lib_cells */[dict get $port_masters $name]] 0]
+      incr restored
+    }
+  }
+}
+puts [format "post_cts: %d port buffers into the partitions resized by the setup repair, %d take their former cells, setup %.1f ps, hold %.1f ps" \
+  $resized $restored [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # HOLD REPAIR
 # The nets that carry a top port through buffers to a partition pin alone are kept from the hold
