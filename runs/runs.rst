@@ -118,6 +118,11 @@ Run Level        Commit       Stage       WNS (ps)  TNS (ns)   Hold (ps)  Hold b
 59  pinnacle_ctx 32c861f      global rt.  -71.6     -1.13      -8.3       -         8,803    1,115     70.17    0         -     top_route
 59  pinnacle_ctx 32c861f      det. route  -27.7     -0.60      -20.1      -         -        -         -        -         0     top_route
 59  pinnacle_ctx 32c861f      final       -15.4     -0.08      -20.0      -         9,691    1,207     70.21    0         0     top_route
+60  tile_column  a09fdea (4)  det. route  -17.8     -0.15      2.8        -         -        -         -        -         0     partition_route
+60  tile_column  a09fdea (4)  sign-off    -5.7      -0.01      6.8        -         58,413   8,623     52.98    0         0     partition_route
+60  pinnacle_ctx e2ef4a8      clock tree  -45.4     -          10.1       -         -        -         -        -         -     top_route
+60  pinnacle_ctx e2ef4a8      det. route  -30.7     -          -8.5       -         -        -         -        -         0     top_route
+60  pinnacle_ctx e2ef4a8      sign-off    -12.5     -0.04      -3.7       -         8,915    1,189     -        0         0     top_route
 === ============ ============ =========== ========= ========== ========== ========= ======== ========= ======== ========= ===== ===============
 
 The commit column gives the RTL's ``GATHER_DEPTH`` in brackets. Runs 1 and 2 took the RTL while it
@@ -236,3 +241,224 @@ a clean clone of 4fc7360 with an empty build folder. Its first tree, at 9fac169,
 the run started again from the tree at 32c861f (runs/partition_route.rst); every later row is of
 that flow. Its hold-buffer column for the partition's final row counts the ECO's new hold cells,
 and its top's detailed-route row is the ECO stage's reading of the extraction before its repair.
+Run 60 is ``make signoff`` at e2ef4a8 in run 59's build folder, at the same checkout path. The
+content stamps held the partition up to its detailed route, so it began at the partition's ECO
+stage (a09fdea, which splits slow clock leaf nets after the repairs; a first start at 7ea6177
+stopped at the split on a pin name, 16 minutes in), and rebuilt the top from synthesis with the
+tree offset of 599363a and the port-buffer rule of e2ef4a8. Its partition's detailed-route row is
+the ECO stage's reading of the extraction before its repair, as in run 59; its sign-off rows are
+the sign-off command's (hold at FF). A scratch top at 599363a on run 59's partition views (in a
+copy of the top's folder, four threads) read hold -11.4 ps at FF on ``col3_lr_rsp_ready`` after
+its ECO, with that input's port buffer made HB1xp67 by the setup repair after the tree, which led
+to the rule of e2ef4a8 (runs/top_route.rst).
+
+
+Runs of record up to run 59
+---------------------------
+
+The project's summary named these runs of record before run 60; the account stands here as it
+stood then.
+
+Release 1.0: not signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+
+Release 1.0 is commit 0fa4f4c on main, tagged ``v1.0``. **The design is not signed off**: neither level
+reaches SIGNOFF PASS. Its figures come from one ``make signoff`` run, run 36, described below, and
+every miss that remains stands in ``signoff/pending`` with its figure and cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off verdict (``signoff run``)
+     - What is open
+   * - ``tile_column``
+     - SIGNOFF OPEN: 25 checks passed
+     - ``slack`` (setup -43.1 ps at SS in ``func``), ``electrical`` (19 slew pins at SS), ``ir`` (VSS 0.55% against 0.4%)
+   * - ``pinnacle_ctx``
+     - SIGNOFF OPEN: 27 checks passed
+     - ``slack`` (hold -13.5 ps at FF on 19 partition inputs; output setup -2.0 ps at SS on three scan outputs), ``levels`` (the partition is open)
+
+
+The project's own checks in that run: the four-state check, the memory map test, SLVT share,
+partition utilization, the top's final floorplan check, both clock reports, both scan shift runs, the
+bump sources and the withdrawn-shape check pass; the partition's final floorplan check misses its
+scan-order item (open), and flat timing is open (below).
+
+How the run was made. Run 32 is ``make signoff`` on a clean clone of ff2a766 with an empty build
+folder. It was stopped and resumed at later commits; each time the content stamps redid exactly
+the stages whose inputs had changed (``runs/runs.rst`` lists each resumption). Its partition went
+through every stage to GDS, its views and its sign-off. Run 36 is run 32's build folder copied,
+with the checkout moved to c8d12fc, where only the top's grid in its port strip had changed.
+``make signoff`` rebuilt the top from its floorplan on run 32's partition; it was stopped after the
+top's final report, measured, and resumed at 692e583 with the pending rows written from that
+measurement, and it then wrote the top's views and hand-off, ran both sign-off runs and the
+project's checks. At the release commit (documents only) it ran again: it wrote the partition's
+hand-off folder afresh, whose manifest run 32 had written without the run's name, and found every
+other stage and verdict up to date. No database of record comes from a scratch folder or a
+hand-run step. ``make signoff`` has not run from a clean checkout in one go; the partition alone
+takes about five hours of it.
+
+Since release 1.0
+~~~~~~~~~~~~~~~~~
+
+
+The commits after the release change the design and its flow for the misses above. Run 49,
+``make signoff`` at 270d216, is the first run since the release to take both levels through their
+sign-off runs. It resumed run 47's build folder (``make signoff`` in a clean checkout of 60ceabf with
+an empty build folder, whose stages up to the partition's detailed route have the inputs of
+270d216 by their content stamps) at the partition's ECO stage, so it is not a run from a clean
+checkout in one go. Its results (``runs/partition_route.rst``, ``runs/top_route.rst``):
+
+- ``tile_column``: SIGNOFF FAIL, 24 checks passed; failed ``clocks``, and ``ir``, whose pending row
+  had no miss under it any more; open ``slack`` and ``electrical``. Setup -61.3 ps at SS in ``func`` (60 of 20,856
+  endpoints, TNS -1.23 ns), met at TT and FF and in ``shift``; hold met at every corner in both modes
+  (+8.1 ps at FF) with 662 hold buffers; static drop 0.32% VDD and 0.26% VSS (passes); 5 pins over
+  the slew limit (323.4 ps, the inputs of two of the tree's delay buffers); clock-pin slew at
+  typical 73.4 ps on 34 pins of one gate group against 60 ps (fails); routing, DRC and LVS pass.
+- ``pinnacle_ctx``: SIGNOFF FAIL, 26 checks passed; failed ``ir`` (the committed bump map no longer
+  matched the die, 799.5 x 266.5 um, which the partition's new outline set; the map generated
+  again reads 0.99% VDD and 0.96% VSS in a separate ``--only ir`` run); open ``slack`` (setup -90.1 ps
+  at SS, 215 of 228 endpoints partition inputs; hold -5.4 ps at FF on ten seam outputs of a
+  partition) and ``levels``; electrical, clocks, routing, DRC and LVS pass. The top's hand-off views
+  failed, so the last phase (flat timing, macro check) did not run. ``make signoff`` ended with 5
+  failed and 1 open items (both levels, ``bump-sources``, flat timing and the macro check not run).
+- The partition's setup comes from its floorplan: the data ports are on the south edge, and the
+  read ports' request stages and the row-write head sit at the north edge beside the write
+  gathers, 215 um from their pins, since the CDEF pair fills the column above those ports. Scratch
+  runs 50 to 52 moved the pair north. With it beside the stripe banks' upper group, setup met
+  after the tree (-0.08 ps against run 47's -27.6 ps), but the global route took 17% more wire and
+  its repair stood at -45.5 ps when stopped; with the pair at the core's north edge (run 52)
+  setup met after the tree as well (+0.46 ps), but the global route ended with an overflow of 225
+  after 30 extra rounds, against congestion at the pair's lower edge, the only mouth of its channel. Neither is in the flow yet.
+- The ECO stage now holds every cell that its repair leaves alone in place while it legalizes the
+  repair's cells: on run 47's routed partition 627 cells changed in place of 1,708, 3,040 nets were
+  routed again in place of 5,245, and the router reached 0 violations after one retry on a pin
+  without access.
+
+Run 53, ``make signoff`` at 4e5a3d9 in run 49's build folder, kept every flow stage of run 49 and
+ran what run 49 had not: the top's views and hand-off (the view script now times each input
+against its own clock, 4e5a3d9), both sign-off runs with the current pending rows and bump map, and
+the last phase. It ended ``signoff: 4 open, not signed off`` with no item failed:
+
+- ``tile_column``: SIGNOFF OPEN, 25 checks passed; open ``slack``, ``clocks``, ``electrical`` (run 49's
+  figures, above).
+- ``pinnacle_ctx``: SIGNOFF OPEN, 27 checks passed; open ``slack`` (setup -90.1 ps at SS, hold -5.4 ps
+  at FF) and ``levels``; ``ir`` passes (0.99% VDD, 0.96% VSS), and so do electrical, clocks, routing,
+  DRC and LVS.
+- Flat timing (open): setup -75.2 ps at SS in ``func`` on the partition's ``lr_req_valid`` path, hold
+  -19.2 ps at FF on the partition's seam outputs into the top's seam registers; shift setup met.
+  The macro check, the bump sources and every other project check pass; the partition's final
+  floorplan check stays open on its scan-order item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Miss it answers
+     - Evidence so far
+   * - Row-write head takes its load select from the tail flag; gather entry gates open on the port valid (RTL)
+     - fbfe9ef
+     - partition setup on the row-write seam path (-43.1 ps) and at the gather gates (-34.8 ps)
+     - bench, coverage, mutants pass; latencies unchanged; run 49: no row-write seam path among the partition's failing endpoints
+   * - Response buffers keep two output registers behind a two-way select, so the response ready loads no data register (RTL)
+     - dcd00f4, afc66b7
+     - partition ready paths (-27.5 ps, -14.9 ps); the top's narrow window on the ``*_rsp_ready`` pins
+     - bench, coverage, mutants, four-state check and memory map test pass; latencies and throughput unchanged
+   * - ECO stage repairs slew and capacitance to 20% and 10% margins, and setup to 10 ps
+     - fbfe9ef
+     - partition slew (19 pins); the top's -2.0 ps output setup
+     - run 49: 5 slew pins at sign-off in place of 19, all on clock nets that the repair leaves alone; top electrical passes
+   * - Partition views carry the partition's own on-chip variation in their setup and hold arcs
+     - 37a1816, 1d9cd3e
+     - the top read partition inputs about 40 ps better at SS than flat timing
+     - run 49: the top's worst setup endpoints are the partition inputs whose own paths miss (``lr_req_valid``); the script fails on the top's own views (APB inputs with reference-pin delays on a second clock)
+   * - Top tree balanced against the partitions at both corners, with delay stages that drive 100 um of wire
+     - 1d9cd3e
+     - the top's hold at FF into the partitions (registers 29 ps early at FF, 9 ps at SS)
+     - run 49: the top's registers within 8 ps at SS and 7 ps at FF of the partitions' middle; the ``*_rsp_ready`` hold misses are gone
+   * - Flat timing reads every net's parasitics and fails on drivers without them
+     - 8c3a232
+     - the flat hold miss (-20.5 ps), which came from unannotated nets
+     - run 36's data: flat hold met (+2.3 ps at FF), setup -77.7 ps at SS
+   * - Partition tree buffers kept off the rail past a row's last strap stack
+     - afc66b7
+     - the partition's VSS drop (0.55%)
+     - run 49: VSS 0.26%, VDD 0.32% (passes)
+   * - Left-context store registers the frame start before its clear (RTL)
+     - b6f0a9f
+     - setup at the field gate enables after ``seq_frame_start`` (-39.3 ps, run 44)
+     - run 45 and 47: gone from the failing endpoints, about 1,100 fewer hold buffers; bench case of a request in the pulse's cycle (7f3a695)
+   * - ECO stage reroutes the signal nets of cells abutting the cells that its repair changes
+     - b6f0a9f
+     - the ECO router's stops on pins without access points (DRT-1231, run 44)
+     - run 49: one stop on the same scan-enable pin, and the retry routed to 0 violations
+   * - ECO stage runs a second hold pass without the repair's setup guard while hold misses
+     - 76caba3
+     - hold left by the ECO (-25.6 ps at SS, ``scan_in[0]``, run 47)
+     - run 49: one buffer mended ``scan_in[0]``; partition hold met at sign-off (+8.1 ps at FF), setup unchanged
+   * - ECO stage holds the cells that its repair leaves alone while the placer legalizes the repair's cells
+     - 270d216
+     - the ECO route's slow convergence (run 47: 6,620 violations after five iterations, stopped)
+     - run 49: 627 cells changed, 3,040 nets routed again, 0 violations after 15 iterations
+
+
+Faults mended after run 53
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+
+Two design faults were found after run 53, and both are mended (the design review's VF4 and VF5,
+``runs/seam_deadlock_powerup.rst``):
+
+- Seam deadlock (5db9738, RTL of the partition). Two neighbouring columns that kept the usage rule
+  could stop the block: each had a seam read of the other's row ahead of a stripe read, and a
+  stripe beat ahead of its own seam word. The restoration port now holds ``lr_req_ready`` low while
+  the seam read at the head of its input stage waits for its side, so no read is accepted behind
+  it. The bench's ``seam_deadlock`` and ``seam_random`` cases hang before the change and pass after it.
+- Power-up configuration (specification only). With both resets at 8 cycles from power-up, the
+  core's configuration receiver could take the APB side's request flop before that flop had taken
+  its reset, and run columns under a configuration that nobody wrote. The minimum length of
+  ``core_rst_n`` is now 16 ``core_clk`` cycles. Every bench run powers up that way from a random start
+  state, and the four-state check has the power-up case in both release orders.
+
+With the bench of b07e4f0 the function checks pass at both levels (`signoff run --only
+lock,design,bench,mutants,coverage``): mutants caught 28 of 30 and 19 of 20 in ``tile_column`, 29 of
+30 and 20 of 20 in ``pinnacle_ctx``, coverage unchanged. Port latencies and throughput are unchanged.
+
+The layout of the mended RTL took four runs that finished (``runs/partition_route.rst``,
+``runs/top_route.rst``); run 59 is the run of record:
+
+- Run 55, ``make signoff`` on a clean clone of 5db9738 with an empty build folder, built the
+  partition (global route +36.6 ps, 0 overflow; detailed route 0 violations; its ECO's route ended
+  with 4,204 markers by the router's own count, where sign-off's routing check reads 0 on the same
+  database) and signed it off as
+  SIGNOFF FAIL, 24 checks passed: setup -3.1 ps at SS in ``func`` on one of 20,855 endpoints (a
+  gather entry's mask into a CDEF SRAM's write data), clock-pin slew at typical 84.4 ps on 22 pins
+  of one left-context gate group, and a stale ``electrical`` row (now removed). Its top stopped at
+  the global route with an overflow of 3,436 over ``u_col0``'s context port pins: detailed placement
+  had pushed that column's port buffers east of their pins into the strip's other buffers. The
+  top's placement now puts every port buffer at its pin first (8961f97), and the bump map was
+  generated again for the new die, 801.1 x 267.0 um (ff88f8c).
+- Run 56, ``make signoff`` at ff88f8c in a copy of run 55's build folder, ran the partition's
+  sign-off again with the bench of b07e4f0 (SIGNOFF OPEN, 25 checks passed; open ``slack`` and
+  ``clocks`` as in run 55) and built the top on run 55's partition: global route without overflow,
+  detailed route 0 violations, and a top that routes, passes DRC, LVS, clocks and static drop
+  (0.99% VDD, 0.98% VSS). Its ECO's setup repair turned five slew buffers into hold cells against
+  its dont-use list, and sign-off read -332.2 ps of setup and 22 slew pins on them (SIGNOFF FAIL, 25
+  passed). The ECO now gives such cells back their former cells (69facb3).
+- Runs 57 and 58 (the ECO stage of 69facb3 on run 55's partition and on run 56's top) were stopped
+  by a session's end, and the machine was then replaced with an empty build folder.
+- Run 59, ``make signoff`` on a clean clone with an empty build folder, ran every stage of both
+  levels, both sign-off runs and every project check, and ended with ``make`` exit 2 (4 h 01 min).
+  It was started at 201a6e7 and restarted once, at its clock tree, at 32c861f, when a change of the
+  tree's gate groups (9fac169) was withdrawn; the flow before the tree is the same at both
+  commits, and every stage from the tree on ran once at 32c861f. Its partition's ECO repaired to
+  25 ps of setup and 15 ps of hold (4fc7360) and its router reached 0 violations. The partition
+  meets setup (+4.5 ps at SS) and hold at every corner; its verdict is SIGNOFF FAIL with 25 checks
+  passed, only because the ``slack`` row had nothing under it (now removed), with ``clocks`` open. The
+  top reads SIGNOFF FAIL with 25 checks passed for the same reason on its ``electrical`` row (now
+  removed), with ``slack`` and ``levels`` open. No ECO script or metal patch outside the flow exists
+  for these layouts: every change went through the flow's own stages.
+
